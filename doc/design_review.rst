@@ -1,0 +1,193 @@
+=============================
+Gaugeglass-EGX design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Findings DR-1 to DR-18
+come from the first review, and R2-1 to R2-6 from a second review of the
+revised plan. Every fix is part of the specification. Each finding is listed
+below with its failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. Testbench runs are named by their run name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The last grant of a chunk passed a register on the way north and one on
+       each side of the credit SRAM, so release took 7 or 8 core cycles
+       against 6.
+     - Serious
+     - The grant is decoded on its way north and matched by the tracker
+       directly, and the credit write runs beside the path. Launch is
+       registered on the fifth edge after the pop.
+     - Run grant_latency (every grant, and grants of one chunk on all four
+       planes in one cycle), tracker assertion, routed timing
+   * - DR-2
+     - The last segment of chunk 7 arrives while ``fab_out0_ready`` is low for
+       10,000 cycles, and the chunk was flagged complete within a few cycles.
+     - Serious
+     - Each plane sends its return tag when the fabric accepts beat 63 of its
+       half.
+     - Run hold_fabric
+   * - DR-3
+     - Two peers return on pair 0, the switch forwards them in opposite order
+       on the two planes, and all slots fill with unmatched halves.
+     - Serious
+     - Rules L1 and L2. The receive side flags a mismatch or timeout and
+       never waits without limit.
+     - Message model, runs pair_skew and pair_mismatch
+   * - DR-4
+     - A core reset alone dropped received flits without credit, cut a sent
+       segment short, and let late returns complete a chunk of the next
+       transfer.
+     - Serious
+     - The link side keeps its protocol through a core reset, the FIFO
+       pointers rejoin by a handshake, and headers carry the transfer number.
+     - Runs reset_core, reset_link and reset_reg, each in mid-traffic with an
+       access in the first cycle after the reset and a full transfer after it
+   * - DR-5
+     - At power-up with plane 2 disabled, the flops behind its closed gate
+       never saw the synchronous reset, and a gated receive plane dropped
+       grants.
+     - Serious
+     - Every gate is open in reset and in shift, and a receive plane is never
+       gated in functional mode.
+     - Four-state check with all planes disabled, run late_enable
+   * - DR-6
+     - Two rows of 84 um macros above the port band needed 188 um of a 184 um
+       core.
+     - Serious
+     - One north macro row, register files in stacks of two, and a logic band
+       between.
+     - Floorplan run, floorplan check
+   * - DR-7
+     - The logic budget assumed 60 ps of flop overhead, where the scan flop at
+       SS takes about 105 ps (LVT) or 140 ps (RVT).
+     - Serious
+     - About 480 ps of logic and wire with LVT flops, SLVT kept for critical
+       logic.
+     - Placed and routed timing at SS with scan flops, gates, derates and
+       uncertainty
+   * - DR-8
+     - A test mux, a capture gate and a plane gate in series with a 430 um
+       trunk exceeded the 380 ps insertion budget (estimate).
+     - Serious
+     - The capture and plane gates are one cell, so the root has one mux and
+       one gate level, and the trunk runs on M7 with SLVT buffers.
+     - Clock tree run, clock check of insertion and skew at the port
+       registers
+   * - DR-9
+     - A synchronous reset on a synchronizer put a gate between its flops.
+     - Minor
+     - Synchronizer flops have no reset.
+     - Sign-off crossing check
+   * - DR-10
+     - Tracker entries above 64 could never fill, because tags named only
+       chunks 0 to 63.
+     - Minor
+     - Tags are {transfer, chunk}. After R2-3 entries above 64 still never
+       fill, so TRACKER_ENTRIES is at most 64.
+     - Run back_to_back
+   * - DR-11
+     - A chunk whose grants arrived before its entry was allocated never
+       launched.
+     - Minor
+     - The entry reads the chunk's grant records at allocation, and a grant
+       during that read is applied to it directly.
+     - Runs early_grants and grant_in_allocation
+   * - DR-12
+     - scan_clk clocked the register domain in capture, where it is for shift
+       only.
+     - Minor
+     - The register domain captures with reg_clk.
+     - Capture-mode timing, capture check
+   * - DR-13
+     - The grid's layers did not connect, because M6 and M8 are both
+       horizontal.
+     - Minor
+     - M7 straps, with a via cut pitch that the deck accepts.
+     - Sign-off grid check
+   * - DR-14
+     - Soft blockages covered the channels meant for logic, and the hold
+       buffers at macro inputs were not in the area.
+     - Minor
+     - Soft blockages at channel mouths only, and area for about 50 ps of
+       hold buffering at every macro input.
+     - Floorplan run (density and congestion)
+   * - DR-15
+     - The reorder's bank choice failed under a small plane skew, for example
+       ten grant flits on one plane only.
+     - Minor
+     - A new half goes to the bank that holds neither the half being read nor
+       the next, grants travel on both planes, and rule L6 states the skew.
+     - Run workload with skew at the bound (100 %)
+   * - DR-16
+     - Loading the tables takes about 6,144 register writes.
+     - Minor
+     - None. The tables are loaded before the backward transfer while other
+       backward work runs, and the specification states the load time.
+     - Every run loads its tables through the register port, table load time
+       measured
+   * - DR-17
+     - An 8-bit credit could not count a run of more than 255 rows.
+     - Minor
+     - A grant covers a whole run, and the credit entry is a grant record.
+     - Run long_run (300 rows from one chunk to one peer)
+   * - DR-18
+     - The fabric read streams carry no slot number, so chunks launched out of
+       order send rows under wrong headers.
+     - Minor
+     - Only the oldest unlaunched chunk may launch.
+     - Run grant_order (chunk 1 granted before chunk 0)
+   * - R2-1
+     - Two devices whose peers reserve room and grant in different orders
+       each wait for a grant that the other holds back, and both hang.
+     - Serious
+     - Rule L5 (one common grant order).
+     - Message model with the rule dropped (deadlock found) and with it (none).
+       Not testable with one device.
+   * - R2-2
+     - A grant for transfer N+1 that arrived before this device started N+1
+       was dropped as another transfer, and its chunk never launched.
+     - Serious
+     - Grants of N+1 are recorded in the credit table (rule L7).
+     - Run next_grant
+   * - R2-3
+     - A second transfer started while returns of the first were outstanding
+       overwrote the row map that those returns need.
+     - Serious
+     - Table writes and start are refused while busy, and TRACKER_ENTRIES is
+       at most 64.
+     - Run back_to_back (start and table write while busy)
+   * - R2-4
+     - After the transfer number wraps, or after power-up, a stale record with
+       a matching number let a chunk launch without its peer's grant.
+     - Serious
+     - The credit table is cleared after a core reset and by clear_tables,
+       and records are cleared when read at allocation.
+     - Runs clear_tables, reset_core and xfer_wrap
+   * - R2-5
+     - In capture a functional enable ORed into a gate, ungated receive logic,
+       or a mux switching while gates were open passed more than two pulses.
+     - Serious
+     - In test mode every gate follows only its clock controller, gates close
+       before the mux switches, and receive logic stands behind a gate that is
+       always open in functional mode.
+     - Capture check on the netlist (two pulses per fast domain, none in
+       shift)
+   * - R2-6
+     - After a core reset alone the receive FIFO resumed in the middle of a
+       returned half, and a payload flit was decoded as a header.
+     - Serious
+     - Framing is tracked in the link receiver, which runs through a core
+       reset and resumes FIFO writes only at a header.
+     - Run reset_core with the reset inside a returned half

@@ -1,0 +1,631 @@
+==============================
+Gaugeglass-EGX interface
+==============================
+
+1. Design
+=========
+
+The ``egx`` block is the gradient exchange engine of a scale-up endpoint. In the
+backward pass it reads output-gradient rows from the tensor fabric, sends each
+row to the peer device that holds its expert, and writes the input gradients
+that the peers return into the fabric at their token rows. Two fabric read
+streams and two fabric write streams of 512 bits run on ``core_clk``. Four link
+planes of 256 bits in each direction run on ``link_clk`` and use credits. A
+request/acknowledge register port on ``reg_clk`` loads the tables and controls
+transfers. The floorplan, clocking and budgets are given in the plan.
+
+The parameters and constants below are used throughout this document.
+
+=================== ==========================================================
+Name                Value
+=================== ==========================================================
+TRACKER_ENTRIES     parameter of ``egx``, default 64, legal range 24 to 64
+PEERS, CHUNKS       64 and 64
+SLOTS               8,192 (slot number of 13 bits)
+XFER_BITS           6 (transfer numbers 0 to 63, arithmetic modulo 64)
+R                   segments per row, 1 to 8 (register field holds R-1)
+SCAN_CHAINS         80
+TX_CREDITS_INIT     32 credits per transmit plane after a link reset
+RX_CREDITS_PARTNER  64 credits per receive plane held by the partner after a
+                    link reset
+=================== ==========================================================
+
+A segment is 4 KB, which is 64 fabric beats of 512 bits or 64 payload flits of
+256 bits on each of the two planes of a pair. Times are given in cycles of the named
+clock.
+
+2. Ports
+========
+
+The ports are listed below in the order of the module header. A row that
+names several ports (``fab_in{0,1}_data``) stands for those ports in index
+order (``fab_in0_data``, ``fab_in1_data``). Buses are declared ``[MSB:0]``, and
+the edge column gives the side of the block on which the pin is placed. The
+test pins are static in functional mode (section 7).
+
+============================================= === ===== ======== ============ ==========================
+Port                                          Dir Width Clock    Edge         Function
+============================================= === ===== ======== ============ ==========================
+``core_clk``, ``link_clk``                    in  1              south centre core and link clocks
+``reg_clk``, ``scan_clk``                     in  1              north        register and scan clocks
+``rst_core_n``, ``rst_link_n``, ``rst_reg_n`` in  1     async    north        domain resets, active low
+``test_mode``, ``scan_en``, ``occ_start``     in  1     async    north        test controls
+``scan_in``                                   in  80    scan_clk north        scan chain inputs
+``scan_out``                                  out 80    scan_clk north        scan chain outputs
+``fab_in{0,1}_data``                          in  512   core_clk south        read stream beat
+``fab_in{0,1}_valid``, ``fab_in{0,1}_last``   in  1     core_clk south        beat valid, beat 63
+``fab_in{0,1}_ready``                         out 1     core_clk south        beat taken
+``fab_out{0,1}_data``                         out 512   core_clk south        write stream beat
+``fab_out{0,1}_valid``, ``fab_out{0,1}_last`` out 1     core_clk south        beat valid, beat 63
+``fab_out{0,1}_row``                          out 13    core_clk south        token row
+``fab_out{0,1}_seg``                          out 3     core_clk south        segment within the row
+``fab_out{0,1}_beat``                         out 6     core_clk south        beat within the segment
+``fab_out{0,1}_ready``                        in  1     core_clk south        beat taken
+``lnk_tx{0..3}_data``                         out 256   link_clk south        transmit flit
+``lnk_tx{0..3}_valid``                        out 1     link_clk south        transmit flit valid
+``lnk_tx{0..3}_credit``                       in  1     link_clk south        one credit returned
+``lnk_rx{0..3}_data``                         in  256   link_clk south        receive flit
+``lnk_rx{0..3}_valid``                        in  1     link_clk south        receive flit valid
+``lnk_rx{0..3}_credit``                       out 1     link_clk south        one credit returned
+``csr_req``, ``csr_write``                    in  1     reg_clk  north        request, write (1) or read
+``csr_addr``                                  in  12    reg_clk  north        word address
+``csr_wdata``                                 in  32    reg_clk  north        write data
+``csr_ack``                                   out 1     reg_clk  north        access done
+``csr_rdata``                                 out 32    reg_clk  north        read data
+============================================= === ===== ======== ============ ==========================
+
+Every fabric, link and register port is registered next to its pin, with
+nothing but a buffer between pin and flop. ``scan_out`` is tied to 0 in the
+RTL, and the chains are added by the implementation flow.
+
+No port accepts a transfer while the logic behind it is in reset.
+``fab_in*_ready`` and ``fab_out*_valid`` are low during a core reset, ``csr_ack``
+is low during a core or register reset, and ``lnk_tx*_valid`` and
+``lnk_rx*_credit`` are low during a link reset.
+
+3. Normal operation
+===================
+
+3.1 Transfer
+------------
+
+Software loads the split table and the row map, writes ``XFER`` with the
+transfer number N and the row length R, and writes ``COMMAND.start``. A transfer
+moves the rows of 64 chunks to 64 peers. The split table holds count(c, p), the
+number of rows that chunk c sends to peer p. The pair (c, p) is called a run.
+
+Rows are numbered by slot in chunk-major, then peer order. The rows of run
+(c, p) take the slots ``slot_base(c, p)`` to ``slot_base(c, p) + count(c, p) - 1``,
+where ``slot_base(c, p)`` is the sum of the counts of all runs before (c, p) in
+that order. Slot s travels on read stream s mod 2 and on link pair s mod 2
+(planes 2q and 2q+1 for pair q). A row whose slot number would exceed 8,191 is
+not sent and sets ``ERROR.slot_overflow``.
+
+Chunks are allocated to tracker entries in order 0 to 63. At allocation the
+entry reads the chunk's 64 counts and 64 grant records, and waits for a grant
+from every peer with a nonzero count. Only the oldest allocated chunk that has
+not launched may launch, once it waits for no grant. Launch issues one
+descriptor for every segment of the chunk's rows in slot order, and the packer
+of the slot's pair sends that segment when the fabric delivers it.
+
+The peer returns every segment on the pair that carried it. The block joins the
+two halves, looks up the token row of the slot in the row map, and writes the
+segment to the write stream of that pair. Each plane sends a return tag to the
+tracker when the fabric has accepted beat 63 of the segment that holds its half.
+An entry expects (sum of counts) x R x 2 tags. A launched chunk whose tags have
+all arrived is complete. Its bit in ``COMPLETE_LO`` or ``COMPLETE_HI`` is then
+set and ``COMPLETE_COUNT`` is incremented. A chunk without rows is complete as
+soon as it launches. Entries are freed in allocation order, the oldest once complete.
+When all 64 chunks are complete, ``STATUS.busy`` falls and ``STATUS.done``
+rises.
+
+3.2 Fabric read streams
+-----------------------
+
+A beat is transferred in a cycle in which ``fab_inS_valid`` and
+``fab_inS_ready`` are both high. Stream S carries, in slot order, the rows of
+the slots s with s mod 2 = S, each row as R segments in order, each segment as
+64 beats. ``fab_inS_last`` is high on beat 63 of every segment. The block raises
+``fab_inS_ready`` only when the packer of pair S holds a descriptor and both
+transmit FIFOs of its pair have room.
+
+``last`` on any other beat, or missing on beat 63, sets ``ERROR.fab_framing``.
+The block keeps counting 64 beats per segment regardless of ``last``.
+
+3.3 Fabric write streams
+------------------------
+
+Write stream Q carries the returned segments of pair Q in the order in which
+the pair's messages arrive. For beat k (0 to 63) of a segment, the fields are
+given below.
+
+======================= ===========================================================
+Signal                  Value
+======================= ===========================================================
+``fab_outQ_data``       {payload flit k of plane 2Q+1, payload flit k of plane 2Q}
+``fab_outQ_row``        token row of the segment's slot, from the row map
+``fab_outQ_seg``        segment number from the header
+``fab_outQ_beat``       k
+``fab_outQ_last``       1 when k = 63
+======================= ===========================================================
+
+Once ``fab_outQ_valid`` is high, the beat and all its fields stay stable until
+``fab_outQ_ready`` is high. The fabric may hold ready low for any time.
+
+3.4 Link planes and credits
+---------------------------
+
+Transmit plane P sends a flit (``lnk_txP_valid`` high for one cycle with
+``lnk_txP_data``) only when it holds a credit. It holds TX_CREDITS_INIT = 32
+credits after a link reset, and every cycle with ``lnk_txP_credit`` high returns
+one credit. The partner must never return more credits than it has freed.
+
+The partner sends a flit on receive plane P only when it holds a credit. It
+starts with 64 credits after a link reset, and every cycle with
+``lnk_rxP_credit`` high returns one credit to it. The block never drops a
+credited flit, except as section 8 states for resets.
+
+The block assumes the partner latencies below. Within them every plane carries
+one flit per link cycle in each direction.
+
+* The partner returns a transmit credit at most 16 link cycles after it has
+  taken the flit that frees it.
+* The partner sends a granted flit within 16 link cycles of holding a credit
+  for it.
+
+3.5 Flit format
+---------------
+
+Every message begins with a header flit, whose fields are given below.
+
+=========== ==================================================================
+Bits        Field
+=========== ==================================================================
+[3:0]       type (1 DATA, 2 GRANT, 3 RETURN). The values 0 and 4 to 15
+            are invalid.
+[9:4]       xfer, the transfer number
+[15:10]     chunk
+[21:16]     peer (the destination on DATA, the granting or returning peer
+            on GRANT and RETURN)
+[34:22]     slot
+[37:35]     seg, the segment number within the row
+[38]        half (0 on the even plane of a pair, 1 on the odd plane)
+[255:39]    zero
+=========== ==================================================================
+
+DATA and RETURN messages are 65 flits, the header followed by 64 payload
+flits. A GRANT is the header flit alone, with slot, seg and half zero. DATA is
+sent on the transmit planes only, and GRANT and RETURN arrive on the receive
+planes only.
+
+Segment (slot s, seg g) of run (c, p) in transfer N is sent on pair q = s mod 2.
+Plane 2q carries the header with half 0 followed by bits [255:0] of fabric
+beats 0 to 63, and plane 2q+1 carries the header with half 1 followed by bits
+[511:256]. Pad flits are all zero.
+
+3.6 Link partner rules
+----------------------
+
+The block relies on the partner rules below. A test that breaks one of them
+must expect the error handling of section 6, not correct data.
+
+L1 (pair order)
+   On the two planes of a pair the partner sends the same sequence of
+   messages, GRANTs and RETURN segments, message for message. The two RETURN
+   halves of a segment carry equal xfer, chunk, peer, slot and seg.
+L2 (grants on both planes)
+   Every GRANT is sent on both planes of one pair. The block acts on the copy
+   that arrives first, and the second copy has no further effect.
+L3 (returns on the same pair)
+   A returned segment comes back on the pair that carried it, with the header
+   fields of the DATA message, type RETURN, half 0 on the even plane and half
+   1 on the odd plane.
+L4 (grant meaning)
+   A GRANT (xfer N, chunk c, peer p) means that peer p can take every row of
+   run (c, p) of transfer N. One GRANT is sent per run, and a repeated GRANT
+   has no further effect.
+L5 (grant order)
+   Every peer reserves room and grants in one common order (transfer, chunk,
+   device) and never grants a later run before an earlier one that has rows
+   for it. Without this rule two devices can deadlock.
+L6 (skew)
+   The two planes of a pair may be skewed by up to 130 link cycles (two
+   half-segments) with no loss of throughput. A larger skew may slow the
+   receive side but never hangs it.
+L7 (early grants)
+   A peer may grant transfer N+1 before this device has started it. Such
+   grants are recorded.
+
+3.7 Grants
+----------
+
+Every GRANT copy that is taken from a receive plane is routed by its xfer
+field, with N the value of ``XFER.xfer_id``, as the table below shows.
+
+======================== =====================================================
+GRANT xfer               Action
+======================== =====================================================
+N                        Passed to every tracker entry. If allocation has not
+                         yet reached the chunk in transfer N, it is also
+                         written to the credit table.
+N+1 (modulo 64)          Written to the credit table.
+any other                Dropped, and ``DROPPED_GRANTS`` is incremented.
+======================== =====================================================
+
+A credit table record is written as follows. A record that holds no grant
+takes (granted 1, duplicate 0, xfer). A record that holds a grant of the same
+xfer gets its duplicate bit set. A record that holds a grant of another xfer is
+kept, and ``ERROR.credit_collision`` is set.
+
+When chunk c of transfer N is allocated, a record counts as a grant if it is
+granted and its xfer is N. In the same read the credit unit clears every record
+of chunk c except those of transfer N+1. A grant of transfer N that arrives
+from the start of the allocation on is applied to the entry directly. A grant
+for a chunk whose entry has been freed has no effect.
+
+The credit table is cleared by hardware after a core reset and by
+``COMMAND.clear_tables``. Grants wait in their receive FIFOs until the clear is
+done, and the messages behind them wait too.
+
+3.8 Returns
+-----------
+
+A RETURN header whose xfer differs from ``XFER.xfer_id`` is dropped with its 64
+payload flits, and ``DROPPED_RETURNS`` is incremented once for that half. The
+half bit of a RETURN header is not checked, because the plane that carried it
+decides its place in the beat.
+
+The writeback joins the next half of plane 2Q with the next half of plane
+2Q+1. If the two headers differ in xfer, chunk, peer, slot or seg, both halves
+are discarded and ``ERROR.pair_mismatch`` is set. A half that waits more than
+4,096 core cycles for its partner is discarded and ``ERROR.pair_timeout`` is
+set. A returned segment of the current transfer whose chunk has no entry (after
+an abort) is still written to the fabric, and its tags have no effect.
+
+3.9 Throughput
+--------------
+
+In steady state every transmit plane sends a flit in every link cycle, and every
+receive plane can take a flit in every link cycle while ``fab_out*_ready`` is
+held high and the partner sends continuously. The testbench's sustained
+workload measures both as the share of link cycles in the steady-state window
+in which the worst plane carries a flit, and both must be 100 %.
+
+4. Register port
+================
+
+4.1 Protocol
+------------
+
+The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
+stable and holds them until it sees ``csr_ack`` high. ``csr_ack`` is high for
+exactly one ``reg_clk`` cycle per request. On a read, ``csr_rdata`` is valid in
+that cycle, and it is 0 in every other cycle. The master must hold ``csr_req``
+low for at least one cycle after the ack before its next request.
+
+Addresses are word addresses. Unmapped addresses read 0 and ignore writes. The
+registers are held in the core domain. Each access crosses into it by a
+four-phase level handshake through two-flop synchronizers, with address and
+data held in reg-side registers while the request level is high. ``csr_ack``
+stays low while the core domain is in reset, and a request made then completes
+after the core leaves reset.
+
+4.2 Register map
+----------------
+
+The registers are listed below. Fields reset to 0 unless stated.
+
+======= ================== ====== ==============================================
+Address Name               Access Fields
+======= ================== ====== ==============================================
+0x000   ID                 RO     [31:0] 32'h4547_5801
+0x001   CONTROL            RW     [0] enable, [7:4] plane_enable[3:0]
+0x002   XFER               RW     [5:0] xfer_id, [10:8] row_segments_m1 (R-1)
+0x003   COMMAND            WO     [0] start, [1] abort, [2] clear_tables.
+                                  Writing 1 acts. Reads 0.
+0x004   STATUS             RO     [0] busy, [1] done, [2] clearing,
+                                  [7:4] link_up[3:0], [14:8] entries_free
+                                  (reset value TRACKER_ENTRIES)
+0x005   ERROR              RW1C   error flags, table in section 6
+0x006   DROPPED_GRANTS     RO     [15:0] grants of another transfer,
+                                  saturating
+0x007   DROPPED_RETURNS    RO     [15:0] returned halves of another transfer,
+                                  saturating
+0x008   COMPLETE_LO        RO     [31:0] chunks 0 to 31 complete
+0x009   COMPLETE_HI        RO     [31:0] chunks 32 to 63 complete
+0x00A   COMPLETE_COUNT     RO     [6:0] chunks complete
+0x00B   SEGMENTS_SENT      RO     [31:0] segments whose two halves entered the
+                                  transmit FIFOs, wrapping
+0x00C   SEGMENTS_RETURNED  RO     [31:0] segments written to the fabric,
+                                  wrapping
+0x010   TABLE_INDEX        RW     [12:0] index, [17:16] table (0 split,
+                                  1 row map, 2 credit)
+0x011   TABLE_DATA         RW     table access, section 4.4
+======= ================== ====== ==============================================
+
+Bits not listed read 0 and ignore writes. The counters are cleared only by a
+core reset. ``COMPLETE_LO``, ``COMPLETE_HI`` and ``COMPLETE_COUNT`` refer to the
+transfer in ``XFER.xfer_id``.
+
+4.3 Control and commands
+------------------------
+
+``CONTROL.enable`` allows ``COMMAND.start``, and clearing it during a transfer
+does not stop that transfer. ``CONTROL.plane_enable[p]`` lets the clocks of
+plane p run while the plane is idle. Transfers always use all four planes, and
+a plane whose bit is 0 is clocked whenever it holds or expects data. A write to
+``XFER`` while ``STATUS.busy`` is high is ignored and sets
+``ERROR.busy_write``.
+
+The commands are described below.
+
+============== ================================================================
+Command        Effect
+============== ================================================================
+start          Accepted when enable is 1 and busy and clearing are 0, else
+               ignored with ``ERROR.start_refused``. Clears ``COMPLETE_*``,
+               done, the slot base and the tracker, sets busy, and allocates
+               chunks 0 to 63 of transfer ``xfer_id``.
+abort          Stops allocation and launch and frees every entry. busy and
+               done become 0. A segment that a read stream has begun is taken
+               to its beat 63 and sent, no further descriptor is issued, and
+               the transmit FIFOs drain.
+clear_tables   Writes zero to every entry of the split table, row map and
+               credit table in about 256 core cycles, with ``STATUS.clearing``
+               high meanwhile. Refused while busy (``ERROR.start_refused``).
+============== ================================================================
+
+Software sets one command bit per write. If a write sets abort, only the abort
+acts. If it sets start and clear_tables, the clear acts and the start is
+refused.
+
+Software writes ``XFER`` before every start, and each transfer takes the number
+one above the previous transfer (modulo 64), so that the early grants of rule
+L7 are found. This holds after an abort or a reset too, because a reused
+number would let late grants and returns of the old transfer count. Grant records of an aborted transfer stay in the credit table until
+their chunk is next allocated, and late grants of a transfer ended by a core
+reset can leave such records too. A later grant that meets one is lost with
+``ERROR.credit_collision``. Before the first start after an abort or a core
+reset, software therefore issues clear_tables, reloads the tables, and only
+then lets the peers grant the new transfer.
+
+``STATUS.link_up[p]`` is 1 while the core side of plane p sees both FIFOs of
+the plane joined with the link side (section 8.4). ``STATUS.clearing`` is also
+high while the credit table is cleared after a core reset.
+
+4.4 Table access
+----------------
+
+The three tables are reached through ``TABLE_INDEX`` and ``TABLE_DATA``. Each
+access moves a pair of 16-bit entries (split table, row map) or four 8-bit
+records (credit table) and then advances the index, as the table below shows.
+
+======== ==================== ========================= ========================= ===========
+Table    Index                TABLE_DATA write          TABLE_DATA read           Index step
+======== ==================== ========================= ========================= ===========
+0 split  chunk x 64 + peer    [15:0] to index,          same pair                 +2
+         (0 to 4,094)         [31:16] to index+1
+1 rowmap slot (0 to 8,190)    [15:0] to index,          same pair                 +2
+                              [31:16] to index+1
+2 credit chunk x 64 + peer    ignored, index kept       byte i is record          +4
+         (0 to 4,092)                                   index+i
+======== ==================== ========================= ========================= ===========
+
+A split entry is a row count. A row map entry holds the token row in bits
+[12:0], and bits [15:13] are stored and read back but not used. A credit record
+is [7] granted, [6] duplicate, [5:0] xfer. Bit 0 of the index is ignored for
+the split table and row map, bits [1:0] for the credit table, and bit 12 for
+the split and credit tables. The index wraps within its 13 bits. Table value 3
+is reserved.
+
+Table reads are allowed at any time. Table writes while busy are ignored, leave
+the index unchanged and set ``ERROR.busy_write``. A table access made while
+``STATUS.clearing`` is high is held until the clear is done and then performed.
+After power-up the split table and row map hold unknown values until they are
+written or cleared.
+
+4.5 Table load
+--------------
+
+A full load writes ``TABLE_INDEX`` with table 0 and index 0, then 2,048 words to
+``TABLE_DATA`` (4,096 counts), then ``TABLE_INDEX`` with table 1 and index 0,
+then 4,096 words (8,192 token rows). That is 6,146 register writes.
+
+One access takes one ``reg_clk`` cycle into the port register, under one
+``reg_clk`` period for the request to cross into the core and be served (about
+five core cycles), two cycles to synchronize the acknowledge, and one cycle for
+the ``csr_ack`` register. The request then returns to zero through the same
+synchronizers before the next one can start, and the master adds its one idle
+cycle. One access therefore takes about 8 ``reg_clk`` cycles (40 ns) with a
+master that answers at once, and a full load about 6,146 x 40 ns = 246 us. This
+is an estimate from the handshake, and the testbench measures the figure on its
+table load.
+
+5. Requests that meet
+=====================
+
+The outcome is given below for every case in which requests can meet on one
+address, entry or resource. Where the order is free, either order is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Grant of chunk c while c is being allocated
+     - Applied to the entry directly. The grant is never lost, whether it reaches the entry by its record or directly.
+   * - Grant of transfer N for chunk c in the cycle of ``COMMAND.start``
+     - Recorded, and the allocation reads it after the credit unit's write queue holds no write for c.
+   * - Two copies of one grant, or two grants of one run, in one cycle
+     - The peer's bit is cleared once. A record ends granted with duplicate set. Order is free.
+   * - Grants of one chunk on all four planes in one cycle
+     - All are applied in that cycle, and the launch bound below holds from the last pop.
+   * - GRANT and RETURN on one plane
+     - Handled in arrival order. A GRANT behind a RETURN takes effect after that RETURN's header.
+   * - Four return tags to one entry in one cycle
+     - The outstanding count falls by four in that cycle.
+   * - Return tag in the cycle its entry launches
+     - Counted. The chunk completes when it is launched and its count is zero, in either order.
+   * - Table write while busy
+     - Ignored, ``ERROR.busy_write``.
+   * - ``XFER`` write while busy
+     - Ignored, ``ERROR.busy_write``.
+   * - Table access while clearing
+     - Held until the clear is done, then performed.
+   * - start while clearing or while busy
+     - Refused, ``ERROR.start_refused``.
+   * - clear_tables while busy
+     - Refused, ``ERROR.start_refused``.
+   * - clear_tables while clearing
+     - No further effect.
+   * - Several command bits in one write
+     - As section 4.3 states.
+   * - Row map write while a segment of an aborted transfer is written back
+     - The segment's row is taken from the old or the new entry. Order is free.
+   * - Error set by the block in the cycle in which software clears it
+     - The flag stays set.
+   * - Counter or status change in the cycle in which it is read
+     - The read returns the old or the new value. Order is free.
+   * - Register access during a core reset
+     - Not acknowledged until the core leaves reset, then performed on the reset state.
+   * - Register access during a register reset
+     - Performed once or not at all, and never acknowledged.
+   * - Access in the first cycle after a reset ends
+     - Served normally (section 8).
+
+The launch of the oldest chunk is registered within 6 core cycles of the pop
+of the last grant that it waits for, and within 3 core cycles of that grant
+reaching the tracker. A grant is popped from its FIFO only when the grant
+decoder can take it, so the bound holds from the pop.
+
+6. Errors and counters
+======================
+
+The flags of ``ERROR`` are listed below. Each is set by the event shown and
+cleared by writing 1 to it.
+
+=== ================= ==========================================================
+Bit Flag              Set when
+=== ================= ==========================================================
+0   fab_framing       ``fab_in*_last`` is high on a beat other than 63, or low on
+                      beat 63
+1   rx_framing        a receive header has a type other than GRANT or RETURN.
+                      The flit is dropped alone, and the next flit is taken as
+                      a header.
+2   pair_mismatch     the two halves of a returned segment differ in xfer,
+                      chunk, peer, slot or seg. Both halves are discarded.
+3   pair_timeout      a returned half waits more than 4,096 core cycles for its
+                      partner. It is discarded.
+4   slot_overflow     a row's slot number would exceed 8,191. The row is not
+                      sent, so its chunk never completes.
+5   credit_collision  a grant meets a credit record that holds a grant of
+                      another transfer. The record is kept.
+6   busy_write        a table or ``XFER`` write arrives while busy
+7   start_refused     start or clear_tables is refused
+8   link_down         a link reset occurs while busy
+=== ================= ==========================================================
+
+``DROPPED_GRANTS`` counts every GRANT copy of a transfer other than N and N+1.
+``DROPPED_RETURNS`` counts every RETURN half of a transfer other than N. Both
+saturate at 0xFFFF. ``SEGMENTS_SENT`` and ``SEGMENTS_RETURNED`` wrap. After
+an error that discards data, the affected chunks stay incomplete, and software
+aborts and starts again with a new ``xfer_id``.
+
+7. Test mode
+============
+
+The test pins select one of three modes, each held by case analysis in its own
+constraint file, as the table below shows.
+
+========= ============= =========== ==========================================
+Mode      ``test_mode`` ``scan_en`` Clocks
+========= ============= =========== ==========================================
+func      0             0           core_clk, link_clk, reg_clk
+shift     1             1           scan_clk in every domain, 100 MHz
+capture   1             0           two core_clk and two link_clk pulses per
+                                    ``occ_start``, reg_clk free
+========= ============= =========== ==========================================
+
+In test mode the three reset synchronizers are bypassed, so each reset pin acts
+directly. The 80 scan chains each lie within one clock domain and hold at most
+400 flops. The kit's scan flop has only an inverted output, so a chain
+may invert, and the chain order and polarity are handed over with the netlist.
+
+In capture, the clock controller of each fast domain passes exactly two
+functional-rate pulses to every gated branch after a rising edge of
+``occ_start``, and none in shift. The register domain has no clock controller
+and captures on every ``reg_clk`` edge while ``scan_en`` is low. The tester
+must keep to the rules below.
+
+* ``scan_clk`` stays low for at least 8 cycles of the slower fast clock
+  (``link_clk``) before and after every edge of ``scan_en``.
+* ``core_clk`` and ``link_clk`` run throughout a capture, and ``occ_start`` rises
+  at least 8 ``link_clk`` cycles after ``scan_en`` falls.
+* ``occ_start`` is held high until both pulses have passed and is lowered
+  before ``scan_en`` rises.
+
+8. Reset of one domain
+======================
+
+At power-up all three resets are asserted together. Each reset is asserted
+asynchronously and released on the second edge of its own clock. A reset must
+be held low for at least 8 cycles of its own clock with that clock running,
+because every flop other than the synchronizers resets synchronously. The
+subsections below give what a reset of one domain alone does to the traffic in
+flight.
+
+8.1 Core reset
+--------------
+
+Every core register returns to its reset value, and the transfer in flight ends
+(busy 0). The split table and row map keep their contents, and the credit table
+is cleared by hardware after the reset. Late grants and returns of the old
+transfer are then dropped by their transfer number, so the next transfer must
+take a new number (section 4.3).
+
+While the core side is down, each receive plane keeps taking flits, drops them
+and returns their credit. It tracks message framing throughout, and once the
+core side is up and the FIFO has joined, it resumes writing its FIFO at the
+next message header. Each transmit plane pads a segment that it has begun with
+zero flits up to its 65 flits, as credits allow, and then sends nothing until
+the core side is up. Messages that arrive before the core side is up are lost,
+including grants, so peers must not grant this device's next transfer before
+its ``STATUS.link_up`` bits are set again. The fabric read streams restart at
+the first row of the next transfer.
+
+8.2 Link reset
+--------------
+
+The partner resets its own link state and credits together with
+``rst_link_n``. The link side restarts with 32 transmit credits per plane and
+the partner with 64 per receive plane. Flits in the FIFOs and on the link are
+lost. The core side of each FIFO is flushed by the join handshake. A packer
+that is in the middle of a segment takes the rest of that segment's beats from
+the fabric, so fabric framing holds, discards them, and waits for the link.
+The receive side drops a half-segment that it had begun. A returned half whose
+partner was lost is discarded after the pair timeout. ``ERROR.link_down`` is
+set if a transfer was busy. Chunks whose data was lost stay incomplete, and
+software aborts and starts a new transfer with a new ``xfer_id``.
+
+Flits that the partner sends from the first link cycle after the release are
+kept. The receive FIFO takes them and delivers them to the core side once its
+pointers have joined.
+
+8.3 Register reset
+------------------
+
+Only the reg-side port logic is reset. An access in flight is performed once or
+not at all, and is never acknowledged. The first request after the reset is
+served normally once the core side's acknowledge level has returned to 0.
+
+8.4 FIFO join
+-------------
+
+Each side of a dual-clock FIFO holds an up level, which is 0 in reset and is
+passed to the other side through a two-flop synchronizer. A side leaving reset
+waits until it sees the other side's level low and then raises its own. A side
+that sees the other side's level fall resets its pointer and drops its own
+level. A reset of either side therefore brings both pointers to 0, and the FIFO
+carries data only while both sides see both levels high. The pointers are
+Gray-coded and cross through two-flop synchronizers.
