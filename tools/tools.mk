@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# tools.mk: tool commands, synthesis and equivalence rules
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Tool commands
+# -----------------------------------------------------------------------------
+# Other fragments call the tools through these names only.
+SYNTH    := gatesyn
+PNR      := laypnr
+SIM      := poppy sim
+VERILATE := poppy verilate
+EQUIV    := eqcheck
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+BUILD           ?= build
+SYNTH_DIR       := $(BUILD)/synth
+EQUIV_DIR       := $(BUILD)/equiv
+SYNTH_THREADS   ?= 4
+SYNTH_EFFORT    ?= high
+TRACKER_ENTRIES ?= 24
+
+# SS Liberty, cells ahead of macros because the first file sets the units
+ASAP7_NLDM  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS  := $(foreach vt,LVT RVT SLVT,\
+                 $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                 $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+SYNTH_LIBS  += $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(ASAP7_NLDM)/$(macro).lib)
+
+SYNTH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_SDC    := constraints/egx_func.sdc
+SYNTH_INPUTS := $(SYNTH_RTL) $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) tools/synth.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The stamp is checked on every call but rewritten only when the content of an
+# input or a setting changes, so a new date alone does not redo the netlist.
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must name the flow scripts' folder, which holds the platform"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "effort=$(SYNTH_EFFORT)" $(SYNTH_LIBS) > $(SYNTH_DIR)/settings.txt
+	@python3 flow/stamp.py $@ $(SYNTH_INPUTS) $(SYNTH_DIR)/settings.txt
+
+$(SYNTH_DIR)/egx.v: $(SYNTH_DIR)/inputs.stamp
+	@echo "synthesis: egx with $(TRACKER_ENTRIES) tracker entries, effort $(SYNTH_EFFORT)"
+	@SYNTH_TOP=egx \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_RTL="$(SYNTH_RTL)" \
+	SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_PARAMS="TRACKER_ENTRIES=$(TRACKER_ENTRIES)" \
+	SYNTH_OUT=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Equivalence of the synthesized netlist with the RTL
+# -----------------------------------------------------------------------------
+# The checker refuses inputs reached through a link or lying in its own
+# folder, so it runs in the real folder with copies one level below.
+$(EQUIV_DIR)/synth.pass: $(SYNTH_DIR)/egx.v
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@cp $(SYNTH_DIR)/egx.v $(EQUIV_DIR)/in/egx.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@echo "equivalence: reference of the RTL"
+	@$(SYNTH) ref --top egx $(addprefix --lib ,$(SYNTH_LIBS)) -G TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@python3 tools/equiv_job.py $(EQUIV_DIR)/job.yaml $(SYNTH_LIBS)
+	@echo "equivalence: netlist against the reference"
+	@cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	@grep Verdict $(EQUIV_DIR)/equiv.log
+	@touch $@
+
+.PHONY: synth equiv-synth FORCE
+synth: $(SYNTH_DIR)/egx.v
+equiv-synth: $(EQUIV_DIR)/synth.pass
+
+FORCE:
