@@ -1,0 +1,24 @@
+# -----------------------------------------------------------------------------
+# egx_capture.sdc: at-speed capture mode constraints
+# -----------------------------------------------------------------------------
+set egx_mode        capture
+set egx_constraints [file dirname [info script]]
+
+# -----------------------------------------------------------------------------
+# Mode straps
+# -----------------------------------------------------------------------------
+# Capture mode holds test_mode high and scan_en low, so each clock
+# controller passes its two functional pulses through the branch gates.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Clocks of the port registers
+# -----------------------------------------------------------------------------
+set fabric_clock   core_clk
+set link_clock     link_clk
+set register_clock reg_clk
+
+source $egx_constraints/egx_clocks.tcl
+source $egx_constraints/egx_ports.tcl
+source $egx_constraints/egx_crossings.tcl
