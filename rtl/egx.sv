@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module egx #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic         core_clk,
   input  logic         link_clk,

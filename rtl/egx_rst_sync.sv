@@ -22,7 +22,14 @@ module egx_rst_sync (
     end
   end
 
-  // The tester drives the raw reset in test mode, so the synchronizer is bypassed.
-  assign rst_out_n = test_mode ? rst_in_n : stage2_q;
+  // The tester drives the raw reset in test mode, so the synchronizer is
+  // bypassed. The bypass is built from kept kit cells because synthesis folded
+  // a plain select into a gate that let the raw reset through with test_mode low.
+  egx_clkmux u_bypass (
+    .clk_func    (stage2_q),
+    .clk_scan    (rst_in_n),
+    .select_scan (test_mode),
+    .clk_out     (rst_out_n)
+  );
 
 endmodule
