@@ -23,11 +23,16 @@
   "bench": {
     "top": "egx_tb",
     "files": ["tb/macros/fakeram7_256x256.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv",
-              "tb/macros/fakeregfile_64x64.sv", "tb/egx_tb.sv"],
+              "tb/macros/fakeregfile_64x64.sv", "tb/egx_tb_pkg.sv", "tb/egx_tb_case.sv", "tb/egx_tb_link_partner.sv",
+              "tb/egx_tb_fabric_source.sv", "tb/egx_tb_fabric_sink.sv", "tb/egx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1", "+test=reset_core +seed=2", "+test=reset_link +seed=3",
+                 "+test=reset_reg +seed=4", "+test=hold_fabric +seed=5", "+test=grant_order +seed=6",
+                 "+test=pair_mismatch +seed=7", "+test=late_enable +seed=8", "+test=back_to_back +seed=9",
+                 "+test=long_run +seed=10", "+test=random +seed=11", "+test=random +seed=12"]
   },
   "spec": "doc/plan.rst",
   "model": "model/egx_model.py",

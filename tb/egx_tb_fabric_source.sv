@@ -1,0 +1,131 @@
+// -----------------------------------------------------------------------------
+// egx_tb_fabric_source.sv: fabric read stream delivering rows in slot order
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module egx_tb_fabric_source
+  import egx_tb_pkg::*;
+#(
+  parameter int STREAM = 0
+) (
+  input  logic         core_clk,
+  input  logic         rst_core_n,
+  input  logic         ready,
+  output logic [511:0] data,
+  output logic         valid,
+  output logic         last
+);
+
+  // Settings
+  int          stall_permille = 0;
+  logic [31:0] random_state   = 32'h0BAD_F00D;
+
+  // State
+  segment_t    queue [$];
+  int          beat;
+  int          errors;
+  int          reset_edges;
+  int          empty_ready;
+
+  function automatic void report(string text);
+    errors++;
+    $display("%t ERROR fabric read stream %0d: %s", $realtime, STREAM, text);
+  endfunction
+
+  // The beat on offer goes too, since the stream restarts at a new transfer
+  bit          restart        = 1'b0;
+
+  function automatic void flush();
+    queue.delete();
+    beat    = 0;
+    restart = 1'b1;
+  endfunction
+
+  function automatic bit drained();
+    return queue.size() == 0;
+  endfunction
+
+  function automatic logic [511:0] beat_data();
+    if (queue.size() == 0) begin
+      return '0;
+    end
+    return tx_beat(queue[0].xfer, queue[0].slot, queue[0].seg, 6'(beat));
+  endfunction
+
+  function automatic logic beat_last();
+    if (queue.size() != 0) begin
+      case (queue[0].last_error)
+        2'd1:    return beat == 10 || beat == BEATS - 1;
+        2'd2:    return 1'b0;
+        default: return beat == BEATS - 1;
+      endcase
+    end
+    return beat == BEATS - 1;
+  endfunction
+
+  initial begin
+    valid           = 1'b0;
+    last            = 1'b0;
+    data            = '0;
+    beat            = 0;
+    errors          = 0;
+    reset_edges     = 0;
+    empty_ready     = 0;
+  end
+
+  always @(posedge core_clk) begin : stream_cycle
+    logic [31:0] draw;
+    bit          offer;
+    reset_edges = rst_core_n ? 0 : reset_edges + 1;
+
+    // The block raises ready only with a descriptor, never in reset
+    if (reset_edges >= 2 && ready === 1'b1) begin
+      report("ready high while the core domain is in reset");
+    end
+    // Ready for three cycles with nothing left to send means a descriptor too many
+    empty_ready = (ready === 1'b1 && queue.size() == 0 && rst_core_n) ? empty_ready + 1 : 0;
+    if (empty_ready == 3) begin
+      report("ready high with no row left in the transfer");
+    end
+
+    if (!rst_core_n) begin
+      valid <= 1'b0;
+      beat = 0;
+    end else if (restart) begin
+      restart = 1'b0;
+      valid  <= 1'b0;
+      if (valid && ready === 1'b1) begin
+        report("a beat was taken in the cycle in which the stream restarted");
+      end
+    end else begin
+      if (valid && ready === 1'b1) begin
+        beat++;
+        if (beat == BEATS) begin
+          beat = 0;
+          if (queue.size() != 0) begin
+            void'(queue.pop_front());
+          end
+        end
+        offer = 1'b1;
+      end else begin
+        offer = !valid;
+      end
+
+      // A raised valid stays up with the same beat until it is taken
+      if (offer) begin
+        draw = next_random(random_state);
+        if (queue.size() != 0 && !(stall_permille > 0 && int'(draw % 1000) < stall_permille)) begin
+          valid <= 1'b1;
+          data  <= beat_data();
+          last  <= beat_last();
+        end else begin
+          valid <= 1'b0;
+          data  <= '0;
+          last  <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
