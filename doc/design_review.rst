@@ -8,9 +8,18 @@ Gaugeglass-EGX design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings DR-1 to DR-18
 come from the first review, and R2-1 to R2-6 from a second review of the
-revised plan. Every fix is part of the specification. Each finding is listed
-below with its failing case, its severity, the fix or the reason for none, and
-the test or run that covers it. Testbench runs are named by their run name.
+revised plan. Findings R3-1 to R3-5 are faults of the plan that were found
+while implementing it, by the protocol models, the testbench and a unit
+testbench of the reorder. Every fix is part of the specification. Each finding
+is listed below with its failing case, its severity, the fix or the reason for
+none, and the test or run that covers it.
+
+The testbench has twelve runs: workload, reset_core, reset_link, reset_reg,
+hold_fabric, grant_order, pair_mismatch, late_enable, back_to_back, long_run
+and random (two seeds). The model counterexamples are kept as test cases and
+replayed by grant_order (credit collision), late_enable (grant lead) and
+pair_mismatch (pair order). Runs reset_link, reset_reg and late_enable fail on
+the current RTL, so the findings that they cover are not yet shown fixed.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +38,8 @@ the test or run that covers it. Testbench runs are named by their run name.
      - The grant is decoded on its way north and matched by the tracker
        directly, and the credit write runs beside the path. Launch is
        registered on the fifth edge after the pop.
-     - Run grant_latency (every grant, and grants of one chunk on all four
-       planes in one cycle), tracker assertion, routed timing
+     - Run grant_order (grants of one chunk on all four planes in one
+       cycle), tracker assertion, routed timing
    * - DR-2
      - The last segment of chunk 7 arrives while ``fab_out0_ready`` is low for
        10,000 cycles, and the chunk was flagged complete within a few cycles.
@@ -44,7 +53,7 @@ the test or run that covers it. Testbench runs are named by their run name.
      - Serious
      - Rules L1 and L2. The receive side flags a mismatch or timeout and
        never waits without limit.
-     - Message model, runs pair_skew and pair_mismatch
+     - Message model, runs workload (skew at the bound) and pair_mismatch
    * - DR-4
      - A core reset alone dropped received flits without credit, cut a sent
        segment short, and let late returns complete a chunk of the next
@@ -53,7 +62,8 @@ the test or run that covers it. Testbench runs are named by their run name.
      - The link side keeps its protocol through a core reset, the FIFO
        pointers rejoin by a handshake, and headers carry the transfer number.
      - Runs reset_core, reset_link and reset_reg, each in mid-traffic with an
-       access in the first cycle after the reset and a full transfer after it
+       access in the first cycle after the reset and a full transfer after it.
+       reset_link and reset_reg fail on the current RTL.
    * - DR-5
      - At power-up with plane 2 disabled, the flops behind its closed gate
        never saw the synchronous reset, and a gated receive plane dropped
@@ -61,7 +71,8 @@ the test or run that covers it. Testbench runs are named by their run name.
      - Serious
      - Every gate is open in reset and in shift, and a receive plane is never
        gated in functional mode.
-     - Four-state check with all planes disabled, run late_enable
+     - Four-state check with all planes disabled, run late_enable (fails on
+       the current RTL)
    * - DR-6
      - Two rows of 84 um macros above the port band needed 188 um of a 184 um
        core.
@@ -103,7 +114,8 @@ the test or run that covers it. Testbench runs are named by their run name.
      - Minor
      - The entry reads the chunk's grant records at allocation, and a grant
        during that read is applied to it directly.
-     - Runs early_grants and grant_in_allocation
+     - Run grant_order (chunks granted before the start and around their
+       allocation)
    * - DR-12
      - scan_clk clocked the register domain in capture, where it is for shift
        only.
@@ -129,14 +141,15 @@ the test or run that covers it. Testbench runs are named by their run name.
      - Minor
      - A new half goes to the bank that holds neither the half being read nor
        the next, grants travel on both planes, and rule L6 states the skew.
+       The bank rule was replaced by R3-2.
      - Run workload with skew at the bound (100 %)
    * - DR-16
      - Loading the tables takes about 6,144 register writes.
      - Minor
      - None. The tables are loaded before the backward transfer while other
        backward work runs, and the specification states the load time.
-     - Every run loads its tables through the register port, table load time
-       measured
+     - Every run loads its tables through the register port. The workload
+       run measured 38 ns per access, about 233 us for a full load.
    * - DR-17
      - An 8-bit credit could not count a run of more than 255 rows.
      - Minor
@@ -160,7 +173,7 @@ the test or run that covers it. Testbench runs are named by their run name.
        was dropped as another transfer, and its chunk never launched.
      - Serious
      - Grants of N+1 are recorded in the credit table (rule L7).
-     - Run next_grant
+     - Run grant_order (grants of the next transfer while one runs)
    * - R2-3
      - A second transfer started while returns of the first were outstanding
        overwrote the row map that those returns need.
@@ -174,7 +187,8 @@ the test or run that covers it. Testbench runs are named by their run name.
      - Serious
      - The credit table is cleared after a core reset and by clear_tables,
        and records are cleared when read at allocation.
-     - Runs clear_tables, reset_core and xfer_wrap
+     - Runs late_enable (clear_tables, fails on the current RTL), reset_core
+       and back_to_back (transfer number wrap)
    * - R2-5
      - In capture a functional enable ORed into a gate, ungated receive logic,
        or a mux switching while gates were open passed more than two pulses.
@@ -191,3 +205,46 @@ the test or run that covers it. Testbench runs are named by their run name.
      - Framing is tracked in the link receiver, which runs through a core
        reset and resumes FIFO writes only at a header.
      - Run reset_core with the reset inside a returned half
+   * - R3-1
+     - The FIFO join used one up level per side. A side that left reset after
+       the other had raised its level waited for that level to fall, which
+       never happened, and the FIFO hung.
+     - Serious
+     - A two-bit Gray-coded join state per side (DOWN, READY, UP, LEAVING).
+       The write side takes data straight after its own reset.
+     - Runs reset_core and reset_link (reset_link fails on the current RTL)
+   * - R3-2
+     - With one half per bank, whenever the half being read and the next half
+       to be read sat in different banks, no bank could take a new half. The
+       writer stopped, and under plane skew the leading plane's FIFO filled.
+     - Serious
+     - Every half is interleaved over both banks by flit parity, with a
+       two-flit write buffer, and reads win a bank conflict.
+     - Run workload (130 cycles of skew, both link figures 100 %)
+   * - R3-3
+     - A partner that keeps rules L1 to L7 granted run (c, p) of transfer N+1
+       while the record of transfer N for (c, p) was still unread. The two
+       grants collided in the credit table, one was lost, and its chunk never
+       launched.
+     - Serious
+     - Rule L8 (one open grant per run). Stale records of other transfers are
+       overwritten, and only the other live transfer's grant is a collision.
+     - Message and pipeline models with the rule dropped (credit collision
+       found) and with it (none), run grant_order (model case)
+   * - R3-4
+     - Rule L7 set no limit on how far a peer may run ahead. A grant of
+       transfer N+2 that arrived before this device started N+1 was dropped,
+       and the transfer hung.
+     - Serious
+     - Rule L7 limits a peer to one transfer ahead.
+     - Message model with the limit removed (grant dropped), run late_enable
+       (model case, fails on the current RTL)
+   * - R3-5
+     - Every fabric port was to be a register next to its pin, but a write
+       stream at full rate cannot keep both its output and ``fab_out*_ready``
+       purely in flops without repeating or dropping a beat.
+     - Minor
+     - ``fab_out*_ready`` reaches the output register's load enable and the
+       skid queue's pop through one gate. A registered copy drives the return
+       tags.
+     - Runs workload (receive utilization 100 %) and hold_fabric, port timing

@@ -79,9 +79,11 @@ between the two blocks.
 
 Each reset is active low, asserted asynchronously and released synchronously
 inside the block. ``rst_link_n`` must be shared with the link partner, which
-resets its own link state and credits at the same time. A reset must be held
-for the minimum width given in the interface specification (section 8), with
-its clock running.
+resets its own link state and credits at the same time. The switch and the
+peers must keep the link partner rules of the interface specification (section
+3.6). In particular, no peer may grant to a copy whose core side is down. A
+reset must be held for the minimum width given in the interface specification
+(section 8), with its clock running.
 
 6. Port timing
 ==============
@@ -99,10 +101,11 @@ lnk_*     250 ps        270 ps         link_clk, switch side
 csr_*     2.75 ns       2.75 ns        reg_clk, master across the die
 ========= ============= ============== ======================================
 
-Every fabric, link and register port is registered next to its pin. The inputs
-are modelled as driven by a ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the
-register port) and the outputs as loaded with 3 fF (10 fF on the register
-port).
+Every fabric, link and register port is registered next to its pin, except
+that ``fab_out*_ready`` also reaches the write stream's output register through
+one gate, as the plan derives. The inputs are modelled as driven by a
+``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the register port) and the
+outputs as loaded with 3 fF (10 fF on the register port).
 
 7. Test
 =======
@@ -112,7 +115,8 @@ on the north edge and are shifted at 100 MHz on ``scan_clk``. Each chain lies in
 one clock domain and holds at most 400 flops. Because the kit's scan flop has
 only an inverted output, a chain may invert, and its length and polarity are
 part of the netlist's hand-off. ``test_mode`` is held at 0 in functional
-operation. In capture, ``core_clk`` and ``link_clk`` must run freely, and
+operation. ``core_clk`` and ``link_clk`` must run freely in capture and also
+in shift, because the clock controllers switch the test muxes on them.
 ``reg_clk`` supplies the register domain's capture edges. The tester protocol
 for ``scan_en`` and ``occ_start`` is given in the interface specification
 (section 7).

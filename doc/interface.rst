@@ -19,7 +19,7 @@ The parameters and constants below are used throughout this document.
 =================== ==========================================================
 Name                Value
 =================== ==========================================================
-TRACKER_ENTRIES     parameter of ``egx``, default 64, legal range 24 to 64
+TRACKER_ENTRIES     parameter of ``egx``, default 24, legal range 24 to 64
 PEERS, CHUNKS       64 and 64
 SLOTS               8,192 (slot number of 13 bits)
 XFER_BITS           6 (transfer numbers 0 to 63, arithmetic modulo 64)
@@ -75,8 +75,11 @@ Port                                          Dir Width Clock    Edge         Fu
 ============================================= === ===== ======== ============ ==========================
 
 Every fabric, link and register port is registered next to its pin, with
-nothing but a buffer between pin and flop. ``scan_out`` is tied to 0 in the
-RTL, and the chains are added by the implementation flow.
+nothing but a buffer between pin and flop. The one exception is
+``fab_out{0,1}_ready``, which also reaches the load enable of the write
+stream's output register through one gate, because a full-rate valid/ready
+output cannot keep both the output and ready purely in flops. ``scan_out`` is
+tied to 0 in the RTL, and the chains are added by the implementation flow.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``fab_in*_ready`` and ``fab_out*_valid`` are low during a core reset, ``csr_ack``
@@ -233,8 +236,19 @@ L6 (skew)
    half-segments) with no loss of throughput. A larger skew may slow the
    receive side but never hangs it.
 L7 (early grants)
-   A peer may grant transfer N+1 before this device has started it. Such
-   grants are recorded.
+   A peer may grant transfer N+1 before this device has started it, and such
+   grants are recorded. A peer is at most one transfer ahead. It grants
+   transfer N+2 only once this device has started N+1, because an earlier grant
+   of N+2 is dropped and the transfer can then hang.
+L8 (one open grant per run)
+   A peer grants run (c, p) of transfer N+1 only after all data of run (c, p)
+   of transfer N has reached it, or if that run had no rows. Without this rule
+   the two grants of one run can meet in the credit table, and one of them is
+   lost (section 3.7).
+L9 (device down)
+   No peer grants to this device while the link partner reports its core side
+   down, because messages that arrive then are dropped, grants included
+   (section 8.1).
 
 3.7 Grants
 ----------
@@ -245,17 +259,34 @@ field, with N the value of ``XFER.xfer_id``, as the table below shows.
 ======================== =====================================================
 GRANT xfer               Action
 ======================== =====================================================
-N                        Passed to every tracker entry. If allocation has not
-                         yet reached the chunk in transfer N, it is also
-                         written to the credit table.
+N                        Passed to every tracker entry. If the chunk has not
+                         yet been allocated in transfer N, it is also written
+                         to the credit table.
 N+1 (modulo 64)          Written to the credit table.
 any other                Dropped, and ``DROPPED_GRANTS`` is incremented.
 ======================== =====================================================
 
-A credit table record is written as follows. A record that holds no grant
-takes (granted 1, duplicate 0, xfer). A record that holds a grant of the same
-xfer gets its duplicate bit set. A record that holds a grant of another xfer is
-kept, and ``ERROR.credit_collision`` is set.
+Between a write of ``XFER`` and ``COMMAND.start`` every chunk counts as not yet
+allocated. After transfer N has finished, a grant of N can only be a late
+second copy (rule L2), and it has no effect.
+
+A credit table record is written as the table below shows, where N is
+``XFER.xfer_id``.
+
+=================================================== ============================
+Record before the write                             Result
+=================================================== ============================
+no grant                                            (granted 1, duplicate 0,
+                                                    xfer)
+grant of the same xfer                              duplicate bit set
+grant of N or N+1, other than the grant's xfer      kept, and
+                                                    ``ERROR.credit_collision``
+                                                    set
+grant of any other xfer (stale)                     overwritten as if empty
+=================================================== ============================
+
+Only a record that holds the other live transfer's grant of the same run is a
+collision. Rule L8 keeps a partner from causing one.
 
 When chunk c of transfer N is allocated, a record counts as a grant if it is
 granted and its xfer is N. In the same read the credit unit clears every record
@@ -265,7 +296,9 @@ for a chunk whose entry has been freed has no effect.
 
 The credit table is cleared by hardware after a core reset and by
 ``COMMAND.clear_tables``. Grants wait in their receive FIFOs until the clear is
-done, and the messages behind them wait too.
+done, and the messages behind them wait too. A grant also waits in its FIFO
+behind a RETURN header that waits for a free reorder slot, and while the credit
+unit's write queue for its plane is full.
 
 3.8 Returns
 -----------
@@ -276,11 +309,18 @@ half bit of a RETURN header is not checked, because the plane that carried it
 decides its place in the beat.
 
 The writeback joins the next half of plane 2Q with the next half of plane
-2Q+1. If the two headers differ in xfer, chunk, peer, slot or seg, both halves
-are discarded and ``ERROR.pair_mismatch`` is set. A half that waits more than
-4,096 core cycles for its partner is discarded and ``ERROR.pair_timeout`` is
-set. A returned segment of the current transfer whose chunk has no entry (after
-an abort) is still written to the fabric, and its tags have no effect.
+2Q+1. A half whose xfer differs from ``XFER.xfer_id`` at the join is discarded
+first, without a count. Such halves belong to a transfer that was aborted or
+interrupted and are still queued after a link reset or an abort. If the two
+headers then differ in xfer, chunk, peer, slot or seg, both halves are
+discarded and ``ERROR.pair_mismatch`` is set. A half that waits more than 4,096
+core cycles for its partner is discarded and ``ERROR.pair_timeout`` is set. A
+returned segment of the current transfer whose chunk has no entry (after an
+abort) is still written to the fabric, and its tags have no effect.
+
+The halves of a segment leave the reorder when their last flit has been read,
+and their slots take new halves from then on. The return tags of the segment
+are sent only when the fabric accepts beat 63 (section 3.1).
 
 3.9 Throughput
 --------------
@@ -369,29 +409,35 @@ start          Accepted when enable is 1 and busy and clearing are 0, else
 abort          Stops allocation and launch and frees every entry. busy and
                done become 0. A segment that a read stream has begun is taken
                to its beat 63 and sent, no further descriptor is issued, and
-               the transmit FIFOs drain.
+               the transmit FIFOs drain. ``COMPLETE_*`` keep their values.
 clear_tables   Writes zero to every entry of the split table, row map and
                credit table in about 256 core cycles, with ``STATUS.clearing``
                high meanwhile. Refused while busy (``ERROR.start_refused``).
+               A clear_tables during a clear starts the clear again.
 ============== ================================================================
 
-Software sets one command bit per write. If a write sets abort, only the abort
-acts. If it sets start and clear_tables, the clear acts and the start is
-refused.
+A write that sets several command bits is decoded in the order abort,
+clear_tables, start. If abort is set, only the abort acts, and the other bits
+are ignored without an error. Otherwise, if clear_tables is set, the clear acts
+(or is refused while busy), and a start in the same write is refused with
+``ERROR.start_refused``. Neither start nor abort clears the counters.
 
-Software writes ``XFER`` before every start, and each transfer takes the number
-one above the previous transfer (modulo 64), so that the early grants of rule
-L7 are found. This holds after an abort or a reset too, because a reused
-number would let late grants and returns of the old transfer count. Grant records of an aborted transfer stay in the credit table until
+Software writes ``XFER`` before every start. Every transfer takes a new number,
+the previous one plus 1 (modulo 64), also after a normal finish, so that the
+early grants of rule L7 are found. This holds after an abort or a reset too,
+because a reused number would let late grants and returns of the old transfer
+count. Grant records of an aborted transfer stay in the credit table until
 their chunk is next allocated, and late grants of a transfer ended by a core
-reset can leave such records too. A later grant that meets one is lost with
-``ERROR.credit_collision``. Before the first start after an abort or a core
-reset, software therefore issues clear_tables, reloads the tables, and only
-then lets the peers grant the new transfer.
+reset can leave such records too. A record whose xfer is neither the new
+transfer nor the one after it is overwritten by the next grant (section 3.7).
+Before the first start after an abort or a core reset, software issues
+clear_tables, reloads the tables, and only then lets the peers grant the new
+transfer.
 
 ``STATUS.link_up[p]`` is 1 while the core side of plane p sees both FIFOs of
 the plane joined with the link side (section 8.4). ``STATUS.clearing`` is also
-high while the credit table is cleared after a core reset.
+high during the 256-cycle clear of the credit table after a core reset, and a
+start is refused then.
 
 4.4 Table access
 ----------------
@@ -404,22 +450,30 @@ records (credit table) and then advances the index, as the table below shows.
 Table    Index                TABLE_DATA write          TABLE_DATA read           Index step
 ======== ==================== ========================= ========================= ===========
 0 split  chunk x 64 + peer    [15:0] to index,          same pair                 +2
-         (0 to 4,094)         [31:16] to index+1
-1 rowmap slot (0 to 8,190)    [15:0] to index,          same pair                 +2
-                              [31:16] to index+1
+         (even, 0 to 4,094)   [31:16] to index+1
+1 rowmap slot (even, 0 to     [15:0] to index,          same pair                 +2
+         8,190)               [31:16] to index+1
 2 credit chunk x 64 + peer    ignored, index kept       byte i is record          +4
-         (0 to 4,092)                                   index+i
+         (multiple of 4,                                index+i
+         0 to 4,092)
+3        none                 ignored, index kept       0, index kept             none
 ======== ==================== ========================= ========================= ===========
 
 A split entry is a row count. A row map entry holds the token row in bits
 [12:0], and bits [15:13] are stored and read back but not used. A credit record
-is [7] granted, [6] duplicate, [5:0] xfer. Bit 0 of the index is ignored for
-the split table and row map, bits [1:0] for the credit table, and bit 12 for
-the split and credit tables. The index wraps within its 13 bits. Table value 3
-is reserved.
+is [7] granted, [6] duplicate, [5:0] xfer. The index wraps within its 13 bits.
 
-Table reads are allowed at any time. Table writes while busy are ignored, leave
-the index unchanged and set ``ERROR.busy_write``. A table access made while
+An access to an index outside the range of the table above is completed
+without touching the table and still advances the index. This holds for an odd
+split index, a credit index that is not a multiple of 4, and a split or credit
+index of 4,096 or more. Such an access reads 0 and ignores its write data. For
+the row map, bit 0 of the index is ignored, so an odd index accesses the pair
+that starts at the even index below it.
+
+Table reads are allowed at any time. A write to the split table or row map
+while busy is ignored, leaves the index unchanged and sets
+``ERROR.busy_write``. A write to the credit table is ignored at any time, leaves
+the index unchanged and sets no error. A table access made while
 ``STATUS.clearing`` is high is held until the clear is done and then performed.
 After power-up the split table and row map hold unknown values until they are
 written or cleared.
@@ -429,17 +483,12 @@ written or cleared.
 
 A full load writes ``TABLE_INDEX`` with table 0 and index 0, then 2,048 words to
 ``TABLE_DATA`` (4,096 counts), then ``TABLE_INDEX`` with table 1 and index 0,
-then 4,096 words (8,192 token rows). That is 6,146 register writes.
+then 4,096 words (8,192 token rows), 6,144 data writes in all.
 
-One access takes one ``reg_clk`` cycle into the port register, under one
-``reg_clk`` period for the request to cross into the core and be served (about
-five core cycles), two cycles to synchronize the acknowledge, and one cycle for
-the ``csr_ack`` register. The request then returns to zero through the same
-synchronizers before the next one can start, and the master adds its one idle
-cycle. One access therefore takes about 8 ``reg_clk`` cycles (40 ns) with a
-master that answers at once, and a full load about 6,146 x 40 ns = 246 us. This
-is an estimate from the handshake, and the testbench measures the figure on its
-table load.
+Each access crosses into the core domain and back by the four-phase handshake
+of section 4.1. The testbench's workload run measured 38 ns per access (7.6
+``reg_clk`` cycles) with a master that answers at once, so a full load takes
+about 6,144 x 38 ns = 233 us.
 
 5. Requests that meet
 =====================
@@ -457,6 +506,12 @@ address, entry or resource. Where the order is free, either order is correct.
      - Applied to the entry directly. The grant is never lost, whether it reaches the entry by its record or directly.
    * - Grant of transfer N for chunk c in the cycle of ``COMMAND.start``
      - Recorded, and the allocation reads it after the credit unit's write queue holds no write for c.
+   * - Grant of one live transfer (N or N+1) for run (c, p) while the record of (c, p) holds a grant of the other
+     - The record is kept, the new grant is not recorded, and ``ERROR.credit_collision`` is set. Rule L8 prevents it.
+   * - Grant of transfer N or N+1 meets a record of any other transfer
+     - The record is overwritten.
+   * - Grant behind a RETURN header that waits for a free reorder slot
+     - The grant waits in its FIFO. The launch bound counts from its pop.
    * - Two copies of one grant, or two grants of one run, in one cycle
      - The peer's bit is cleared once. A record ends granted with duplicate set. Order is free.
    * - Grants of one chunk on all four planes in one cycle
@@ -475,10 +530,12 @@ address, entry or resource. Where the order is free, either order is correct.
      - Held until the clear is done, then performed.
    * - start while clearing or while busy
      - Refused, ``ERROR.start_refused``.
+   * - start while the credit table is cleared after a core reset
+     - Refused, ``ERROR.start_refused``.
    * - clear_tables while busy
      - Refused, ``ERROR.start_refused``.
    * - clear_tables while clearing
-     - No further effect.
+     - The clear starts again from the first word.
    * - Several command bits in one write
      - As section 4.3 states.
    * - Row map write while a segment of an aborted transfer is written back
@@ -496,8 +553,12 @@ address, entry or resource. Where the order is free, either order is correct.
 
 The launch of the oldest chunk is registered within 6 core cycles of the pop
 of the last grant that it waits for, and within 3 core cycles of that grant
-reaching the tracker. A grant is popped from its FIFO only when the grant
-decoder can take it, so the bound holds from the pop.
+reaching the tracker. The bound applies when that grant is popped after the
+chunk's allocation read has finished and the offset generator can take the
+launch. A grant popped before or during the allocation read takes effect once
+the read has finished. A grant is popped from its FIFO only when the credit
+unit's write queue of its plane has room for it and for every grant popped but
+not yet decoded, so the bound holds from the pop.
 
 6. Errors and counters
 ======================
@@ -519,18 +580,22 @@ Bit Flag              Set when
                       partner. It is discarded.
 4   slot_overflow     a row's slot number would exceed 8,191. The row is not
                       sent, so its chunk never completes.
-5   credit_collision  a grant meets a credit record that holds a grant of
-                      another transfer. The record is kept.
-6   busy_write        a table or ``XFER`` write arrives while busy
+5   credit_collision  a grant meets a credit record that holds the other live
+                      transfer's grant (N or N+1) of the same run. The record
+                      is kept.
+6   busy_write        a split table, row map or ``XFER`` write arrives while
+                      busy
 7   start_refused     start or clear_tables is refused
 8   link_down         a link reset occurs while busy
 === ================= ==========================================================
 
 ``DROPPED_GRANTS`` counts every GRANT copy of a transfer other than N and N+1.
-``DROPPED_RETURNS`` counts every RETURN half of a transfer other than N. Both
-saturate at 0xFFFF. ``SEGMENTS_SENT`` and ``SEGMENTS_RETURNED`` wrap. After
-an error that discards data, the affected chunks stay incomplete, and software
-aborts and starts again with a new ``xfer_id``.
+``DROPPED_RETURNS`` counts every RETURN half that the reorder drops because its
+xfer differs from N. Halves discarded at the join (section 3.8) are not
+counted. Both counters saturate at 0xFFFF. ``SEGMENTS_SENT`` and
+``SEGMENTS_RETURNED`` wrap. After an error that discards data, the affected
+chunks stay incomplete, and software aborts and starts again with a new
+``xfer_id``.
 
 7. Test mode
 ============
@@ -542,7 +607,9 @@ constraint file, as the table below shows.
 Mode      ``test_mode`` ``scan_en`` Clocks
 ========= ============= =========== ==========================================
 func      0             0           core_clk, link_clk, reg_clk
-shift     1             1           scan_clk in every domain, 100 MHz
+shift     1             1           scan_clk in every domain, 100 MHz, and
+                                    core_clk and link_clk in the clock
+                                    controllers
 capture   1             0           two core_clk and two link_clk pulses per
                                     ``occ_start``, reg_clk free
 ========= ============= =========== ==========================================
@@ -560,8 +627,9 @@ must keep to the rules below.
 
 * ``scan_clk`` stays low for at least 8 cycles of the slower fast clock
   (``link_clk``) before and after every edge of ``scan_en``.
-* ``core_clk`` and ``link_clk`` run throughout a capture, and ``occ_start`` rises
-  at least 8 ``link_clk`` cycles after ``scan_en`` falls.
+* ``core_clk`` and ``link_clk`` run throughout shift and capture, because the
+  clock controllers switch the muxes and pass the capture pulses on them.
+* ``occ_start`` rises at least 8 ``link_clk`` cycles after ``scan_en`` falls.
 * ``occ_start`` is held high until both pulses have passed and is lowered
   before ``scan_en`` rises.
 
@@ -589,10 +657,13 @@ and returns their credit. It tracks message framing throughout, and once the
 core side is up and the FIFO has joined, it resumes writing its FIFO at the
 next message header. Each transmit plane pads a segment that it has begun with
 zero flits up to its 65 flits, as credits allow, and then sends nothing until
-the core side is up. Messages that arrive before the core side is up are lost,
-including grants, so peers must not grant this device's next transfer before
-its ``STATUS.link_up`` bits are set again. The fabric read streams restart at
-the first row of the next transfer.
+the core side is up. Messages that arrive while the core side is down are
+dropped, grants included, which is why rule L9 forbids grants then. The fabric
+read streams restart at the first row of the next transfer.
+
+At power-up the receive FIFOs are empty and never joined, so flits that arrive
+after the link side has left reset are kept even while the core is still in
+reset, and they are delivered once the core side is up.
 
 8.2 Link reset
 --------------
@@ -609,8 +680,8 @@ set if a transfer was busy. Chunks whose data was lost stay incomplete, and
 software aborts and starts a new transfer with a new ``xfer_id``.
 
 Flits that the partner sends from the first link cycle after the release are
-kept. The receive FIFO takes them and delivers them to the core side once its
-pointers have joined.
+kept. Each receive FIFO takes them straight after its reset (section 8.4) and
+delivers them once its two sides have joined.
 
 8.3 Register reset
 ------------------
@@ -622,10 +693,29 @@ served normally once the core side's acknowledge level has returned to 0.
 8.4 FIFO join
 -------------
 
-Each side of a dual-clock FIFO holds an up level, which is 0 in reset and is
-passed to the other side through a two-flop synchronizer. A side leaving reset
-waits until it sees the other side's level low and then raises its own. A side
-that sees the other side's level fall resets its pointer and drops its own
-level. A reset of either side therefore brings both pointers to 0, and the FIFO
-carries data only while both sides see both levels high. The pointers are
-Gray-coded and cross through two-flop synchronizers.
+Each side of a dual-clock FIFO holds a two-bit join state, which is DOWN in
+reset. The state is Gray-coded in the order DOWN, READY, UP, LEAVING and passed
+to the other side through two-flop synchronizers. Each side moves as the table
+below shows, from the other side's state as it sees it.
+
+======== ========================================= ==========
+State    Condition                                 Next state
+======== ========================================= ==========
+DOWN     other side not UP                         READY
+READY    other side READY or UP                    UP
+UP       other side DOWN or LEAVING                LEAVING
+LEAVING  always                                    DOWN
+======== ========================================= ==========
+
+A side stays in its state otherwise. The FIFO carries data while both sides
+are UP and see each other UP. A side that leaves UP resets its pointer. A reset
+of either side therefore brings both pointers to 0. The handshake cannot hang,
+because a side in DOWN waits only until the other side has left UP, and the
+other side leaves UP as soon as it sees DOWN or LEAVING. When the core side
+leaves, the link side of a receive FIFO returns the credits of the flushed
+flits, and it writes no data until the two sides have joined again. The
+pointers are Gray-coded and cross through two-flop synchronizers.
+
+After its own reset, the write side takes data at once, before the join,
+because the read side will restart at pointer 0. It holds the flits until the
+two sides have joined.

@@ -17,8 +17,9 @@ copies sit on every die.
 
 This plan and the interface specification together form the specification.
 The interface specification gives everything seen at the ports and registers.
-This plan gives the structure, the clocking, the budgets and the floorplan. The findings of the design review are listed, with their fixes and
-tests, in the design review table.
+This plan gives the structure, the clocking, the budgets and the floorplan.
+The findings of the design review are listed, with their fixes and tests, in
+the design review table.
 
 1.1 Units
 ---------
@@ -151,14 +152,28 @@ match, count and mask update, ready select) closes in one core cycle. Its next
 state is precomputed, so the loop holds only the compares, a small select and
 the zero test.
 
-TRACKER_ENTRIES has a legal range of 24 to 64 and a default of 64. Because a
-new start and every table write are refused until all 64 chunks of the current
-transfer are complete, no more than 64 chunks are ever in flight, and entries
-above 64 would never fill. Fewer entries shorten the window in which transfer
-overlaps expert compute but do not reduce the line rate. The first synthesis is
-made at 64 entries and gives the cell count. The value is lowered within the
-range only if that count exceeds what one sign-off run can take (about 110,000
-cells).
+TRACKER_ENTRIES has a legal range of 24 to 64. Because a new start and every
+table write are refused until all 64 chunks of the current transfer are
+complete, no more than 64 chunks are ever in flight, and entries above 64 would
+never fill. Fewer entries shorten the window in which transfer overlaps expert
+compute but do not reduce the line rate.
+
+The block was synthesized at four sizes, with the results below (SS corner,
+LVT, RVT and SLVT cells, before scan insertion).
+
+=============== =========
+TRACKER_ENTRIES Cells
+=============== =========
+64              111,563
+48              103,177
+32              94,236
+24              87,687
+=============== =========
+
+At 64 entries the tracker alone took 43,962 cells, and the block held 31,043
+flip-flops. That size exceeds what one sign-off run can take (about 110,000
+cells). The default is therefore 24, the size nearest the planned 86,000
+cells.
 
 3.2 Grant path
 --------------
@@ -178,9 +193,28 @@ Edge Registered result
 ==== =============================================================================
 
 This leaves one edge of margin against the bound of six. The credit table write
-runs beside this path and is not part of it. A grant is popped only when the
-grant decoder can accept it, so the count holds from the pop. An assertion in
-the tracker checks its part of the path (grant in, launch within 3 edges).
+runs beside this path and is not part of it. An assertion in the tracker checks
+its part of the path (grant in, launch within 3 edges).
+
+The bound applies to the last grant that the oldest unlaunched chunk waits for,
+popped after the chunk's allocation read has finished, as the interface
+specification states (section 5). A grant popped earlier is bounded by the
+allocation read instead.
+
+A grant is popped only when the credit unit's write queue of its plane has room
+for it and for every grant already popped but not yet decoded. A queue depth of
+4 suffices. A grant can also wait in its receive FIFO behind a RETURN header
+that waits for a free reorder slot. In both cases the count starts at the pop.
+
+The credit table serves its users in the order below, so that an allocation
+never reads a record that a queued grant is about to write.
+
+1. The hardware clear, after a core reset or ``COMMAND.clear_tables``.
+2. The allocation read of a chunk. It waits until no queued or in-flight grant
+   write is for its chunk, and a new allocation starts only after the previous
+   read has finished.
+3. Queued grant writes, round robin over the four planes.
+4. Register-port reads.
 
 4. Throughput
 =============
@@ -205,8 +239,8 @@ Reorder bank accesses per plane and cycle  0.935 writes + 0.935 reads           
 
 A transmit FIFO is written with at most one flit per core cycle and read with
 0.949, so the packer is never the limit. The two single-port banks of a plane
-serve 1.87 accesses per core cycle, provided that a write and a read never meet
-in one bank.
+serve 1.87 accesses per core cycle, provided that a write can always go to the
+bank that the read does not use (section 4.3).
 
 4.2 Credit loops
 ----------------
@@ -225,20 +259,26 @@ and back (about 6 link cycles), the credit output register (1) and the partner's
 4.3 Reorder banks and skew
 --------------------------
 
-Each plane has two banks of 256 flits, and each bank holds four half-segment
-slots of 64 flits. A new half is written to the bank that holds neither the half
-being read nor the next half to be read, so a write and a read never meet in one
-bank. The reader takes up to one flit per core cycle and so drains a half faster
-than the writer fills one.
+Each plane has two single-port banks of 256 flits and eight half-segment slots
+of 64 flits. Every slot is interleaved over both banks by flit parity: flit f
+of slot s is stored in bank f[0] at address {s[2:0], f[5:1]}. Payload flits
+enter a write buffer of two flits. Two consecutive flits always fall in
+different banks, so in every cycle at least one buffered flit can be written to
+the bank that the reader leaves free. The reader wins a bank conflict. It reads
+one flit per core cycle, alternating between the banks, so it drains a half
+faster than the writer fills one.
+
+A slot is freed when the writeback has read the last flit of its half, before
+the fabric has accepted the beat. The return tags still wait for the fabric
+(interface specification, section 3.8).
 
 The halves of a pair are read together, so the leading plane of a skewed pair
-holds the halves that wait for their partners. While the reader waits, the
-halves behind it go to the bank that does not hold the waiting half, which has
-four slots. A skew of two half-segments (130 link cycles, rule L6 of the
-interface specification) uses two of them, so the banks absorb it without
-holding back credits. A larger skew fills the slots and then the FIFO of the
-leading plane, which slows that plane, but the lagging plane keeps delivering
-its halves, so the pair never hangs.
+holds the halves that wait for their partners, and its eight slots absorb the
+skew. A skew of two half-segments (130 link cycles) is the rule L6 of the
+interface specification and is what the top-level testbench runs at full rate.
+A larger skew fills the slots and then the FIFO of the leading plane, which
+slows that plane, but the lagging plane keeps delivering its halves, so the
+pair never hangs.
 
 5. Memories
 ===========
@@ -282,8 +322,8 @@ Row map     Even slots in macros 0 and 1, odd slots in macros 2 and 3. Slot s
             gives h = s >> 1 (0 to 4,095), word h >> 3 (512 words, macro
             word[8] within its pair, address word[7:0]) and entry h[2:0] in
             bits [16i+15:16i]. Each write stream has its own pair of macros.
-Reorder     Bank b of plane p holds four half-segment slots of 64 flits,
-            address {slot[1:0], flit[5:0]}.
+Reorder     Eight half-segment slots of 64 flits per plane over two banks.
+            Flit f of slot s is in bank f[0] at address {s[2:0], f[5:1]}.
 FIFO        64 entries of 256 bits, four 64x64 register files side by side
             with the write mask tied to ones.
 =========== ===================================================================
@@ -299,20 +339,26 @@ asynchronous to one another. The modes func, shift and capture are set by
 ``test_mode`` and ``scan_en`` (interface specification, section 7), and each
 mode has its own constraint file that holds them by case analysis.
 
-========= ====================== ===================== =========== =================
+========= ====================== ===================== =========== =======================
 Clock     Source                 Period                Uncertainty Modes
                                                        setup/hold
-========= ====================== ===================== =========== =================
-core_clk  fabric PLL             677.966 ps, 1.475 GHz 20 / 8 ps   func, capture
-link_clk  link PLL               714.286 ps, 1.40 GHz  20 / 8 ps   func, capture
+========= ====================== ===================== =========== =======================
+core_clk  fabric PLL             677.966 ps, 1.475 GHz 20 / 8 ps   all (shift: controller)
+link_clk  link PLL               714.286 ps, 1.40 GHz  20 / 8 ps   all (shift: controller)
 reg_clk   register master        5 ns, 200 MHz         150 / 8 ps  func, capture
 scan_clk  tester                 10 ns, 100 MHz        300 / 8 ps  shift
-========= ====================== ===================== =========== =================
+========= ====================== ===================== =========== =======================
+
+The clock controllers run on core_clk and link_clk in shift too, so the shift
+constraints define both clocks at their functional periods. In shift they
+reach only the controllers, ahead of the test muxes.
 
 Paths between domains are constrained with ``set_max_delay
--ignore_clock_latency`` of at most 0.678 ns and ``set_false_path -hold`` in
-every mode, each with a written reason. Every single-bit crossing uses a
-two-flop synchronizer with nothing between the flops, multi-bit values cross by
+-ignore_clock_latency`` of 600 ps, below one core period, and with
+``set_false_path -hold``, each with a written reason. In shift the same bound
+applies from the controllers to the scan_clk domain.
+
+Every single-bit crossing uses a two-flop synchronizer with nothing between the flops, multi-bit values cross by
 a level handshake or as Gray-coded FIFO pointers, as "Metastability and
 synchronizers" describes (sections "The two-flip-flop synchronizer" and
 "Multi-bit crossings need more than a synchronizer"). The settling time of a
@@ -331,26 +377,37 @@ are not scanned, and those of ``egx_rst_sync``, which sit on the root and are
 not scanned. The register domain has a clock mux and no gate, and captures with
 reg_clk.
 
-The branch gates and their functional enables are listed below.
+The branch gates and their functional enables are listed below. The FIFO
+pointers, their synchronizers and the join logic of every FIFO run on the
+ungated branches (core common and link rx p), so a FIFO side keeps its state
+and sees the other side while its plane gate is closed. Only the memory ports
+and the read output registers of the FIFOs sit on the plane gates.
 
-====== ========== =============================================== ===============================
-Domain Gate       Clocks                                          Functional enable
-====== ========== =============================================== ===============================
-core   common     all other core logic                            1
-core   plane p    transmit FIFO write side, receive FIFO read     plane_enable[p], or plane p
-                  side and reorder of plane p                     holds data, or receive FIFO p
-                                                                  not empty, or core reset
-link   tx p       transmit FIFO read side, link_tx p output path  plane_enable[p] synchronized,
-                                                                  or FIFO not empty, or segment
-                                                                  in progress, or link reset
-link   rx p       input register, receive FIFO write side,        1
-                  credit return, transmit credit counter
-====== ========== =============================================== ===============================
+====== ========== ============================================= ================================
+Domain Gate       Clocks                                        Functional enable
+====== ========== ============================================= ================================
+core   common     core side pointers and join logic of all      1
+                  eight FIFOs, all other core logic
+core   plane p    transmit FIFO p write port, receive FIFO p    plane_enable[p], or reorder p
+                  read port and output registers, reorder p     holds data, or receive FIFO p
+                                                                has data to read, or the packer
+                                                                writes transmit FIFO p, or core
+                                                                reset
+link   tx p       transmit FIFO p read port and output          plane_enable[p] synchronized, or
+                  registers, link_tx p framing and output path  transmit FIFO p has data to
+                                                                read, or link_tx p active, or
+                                                                link reset
+link   rx p       input register, framing, credit return,       1
+                  link side pointers and join logic of both
+                  FIFOs of plane p, transmit credit counter
+====== ========== ============================================= ================================
 
-No input of a gated branch may be lost while its gate is closed, and a receive
-plane is never gated in functional mode because grants can arrive on any plane.
-Each gate opens while its domain is in reset, so that the synchronous resets
-reach every flop.
+The packer's write valid is part of the core plane enable, and the link
+transmitter's active output (a segment in progress or a flit in its output
+register) is part of the link tx enable, so that no input of a gated branch is
+lost while its gate is closed. A receive plane is never gated in functional
+mode because grants can arrive on any plane. Each gate opens while its domain
+is in reset, so that the synchronous resets reach every flop.
 
 6.3 Capture control
 -------------------
@@ -358,14 +415,23 @@ reach every flop.
 In test mode every gate enable is ``test_gate_en`` from the domain's
 ``egx_occ``, and the functional enable is ignored. ``egx_occ`` runs on the free
 port clock F of its domain and takes ``scan_en`` and ``occ_start`` through
-two-flop synchronizers. The mux select is the AND of ``test_mode`` and the
-synchronized ``scan_en``, delayed by one F cycle. The shift enable is the AND
-of the synchronized ``scan_en`` and the mux select, delayed by one more F
-cycle, so every gate is closed before the mux switches in either direction. In capture, a rising edge
-of the synchronized ``occ_start`` opens the gates for exactly two F cycles, so
-two functional-rate pulses reach every gated branch. ``test_gate_en`` is the
-shift enable or the capture enable. Each controller pulses only its own domain,
-so paths between domains are excepted in capture as in func.
+two-flop synchronizers.
+
+The mux select is registered on the falling edge of F, when both mux inputs
+are low (scan_clk is held low around every ``scan_en`` edge), so the root never
+carries a runt pulse. It is the AND of ``test_mode`` with the OR of the
+synchronized ``scan_en`` and the shift-open level. The shift-open level is the
+AND of the synchronized ``scan_en`` and the mux select, registered on the rising
+edge of F. On entry to shift the select therefore rises half a cycle before the
+gates open. On exit the shift-open level falls first and closes every gate, and
+it holds the select up until the next falling edge.
+
+In capture, a rising edge of the synchronized ``occ_start``, with the
+synchronized ``scan_en`` and the select low, opens the gates for exactly two F
+cycles, so two functional-rate pulses reach every gated branch.
+``test_gate_en`` is the shift-open level or the capture enable. Each controller
+pulses only its own domain, so paths between domains are excepted in capture
+as in func.
 
 6.4 Insertion and skew
 ----------------------
@@ -407,9 +473,10 @@ floorplan, and the chains are stitched by location within each domain. A chain
 holds at most 400 flops and never ends on the first stage of a synchronizer.
 The kit's scan flop has only an inverted output, so chains may invert.
 
-The plan estimates about 22,000 scanned flops, which needs at least 55 chains
-of 400. The block has 80 chains, which hold up to 32,000 flops and let each
-domain have whole chains of its own. Each domain d gets at least
+The block has 80 chains, which hold up to 32,000 flops. Synthesis at 64
+tracker entries gave 31,043 flip-flops, so every legal size fits, and the
+default of 24 entries leaves room for each domain to have whole chains of its
+own. Each domain d gets at least
 ceil(F_d / 400) chains for its F_d flops, and the remaining chains go to the
 core domain to shorten its chains. The longest chain sets the shift length, at
 most 400 cycles or 4 us at 100 MHz. The flop count of each domain is taken from
@@ -459,6 +526,15 @@ A port register takes at most 105 ps of this for its own setup or clock-to-outpu
 time, so more than 250 ps remain for the buffer and the wire between pin and
 register, which in the 16 um port band is short. Every fabric and link port is
 therefore a register next to its pin, with no logic in between.
+
+``fab_out0_ready`` and ``fab_out1_ready`` are the one exception. A valid/ready
+output at full rate cannot have both its output and its ready purely in flops,
+because a registered ready would repeat or drop a beat. The pin therefore
+reaches the output register's load enable and the skid queue's pop through one
+gate. Ready is also registered at the pin, and that copy drives the return
+tags. Of the 368 ps left inside the block after the input delay, about 260 ps
+remain after the register's setup for this gate, the wire and the buffer tree
+to the output register.
 
 10. Floorplan
 =============
@@ -581,10 +657,59 @@ activity of the sustained workload.
 11. Protocol models
 ===================
 
-The link protocol is checked with two small Murphi models (``make model``) at
-the smallest size at which requests collide. The message model covers the
-grant, data and return messages between this device and its peers under rules
-L1 to L7. The pipeline model covers the grant path and the tracker cycle by
-cycle, with the tables and only the stalls and bypasses that this plan states.
-Both check ownership, data, order and deadlock, and each counterexample becomes
-a testbench case.
+11.1 Models
+-----------
+
+The link protocol and the grant path are checked with two Murphi models
+(``make model``) at the smallest size at which requests collide. The message
+model covers the grant, data and return messages between this device, its
+peers and a second device under the link partner rules of the interface
+specification. The pipeline model covers the grant path, the credit table and the tracker
+cycle by cycle, with the tables and only the stalls and bypasses that this plan
+states. Both check ownership, data, order and deadlock. Each model is also run
+with one rule or mechanism removed, and must then report the expected
+counterexample. The runs are listed below.
+
+======================================== ====================================== =========
+Run                                      Result                                 States
+======================================== ====================================== =========
+Message model                            no error, 16 s                         623,760
+Message model without L1                 pair mismatch, and deadlock when the
+                                         pair check is also removed
+Message model without L5                 deadlock across two devices
+Message model with L7 unlimited          grant of another transfer dropped
+Message model without L8                 credit collision
+Pipeline model                           no error, 168 s                        1,575,306
+Pipeline model without the direct grant  deadlock
+Pipeline model without L8                credit collision
+======================================== ====================================== =========
+
+The counterexamples are kept as test cases and replayed by the testbench, as
+the design review table lists.
+
+11.2 What the models leave out
+------------------------------
+
+The message model uses R = 1 and one pair, moves whole messages, and counts
+credits as queue depths. It has no resets, abort, timeout, row map or fabric
+back-pressure. The pipeline model has no split words, its offset generator
+always accepts a launch, a record write is one masked write, and it models
+neither other peer groups nor late grant copies.
+
+11.3 Findings
+-------------
+
+The models led to the decisions below. Each is stated once where it applies.
+
+* Rule L7 limits a peer to one transfer ahead, and rule L8 allows one open
+  grant per run (interface specification, section 3.6).
+* A grant of the current transfer is recorded only while its chunk has not been
+  allocated in this transfer (interface specification, section 3.7).
+* The six-edge bound holds only for a grant popped after the allocation read,
+  and a grant is popped only when the write queue has room (section 3.2).
+* The allocation read waits until no queued write is for its chunk
+  (section 3.2).
+* The direct path from a grant to the entry under allocation (DR-11) is
+  needed, because without it the pipeline model deadlocks.
+* Every transfer takes a new transfer number, also after a normal finish
+  (interface specification, section 4.3).
