@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl: supply grid from M1 rails to the M8/M9 mesh
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $::env(FLOW_BUILD)/2_pins.odb
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc straps {grid setting} {
+  lassign $::env($setting) layer width spacing pitch offset
+  add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# -----------------------------------------------------------------------------
+# Core grid, whose M8/M9 mesh is the block's supply pins
+# -----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYERS)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+straps core PDN_M5
+straps core PDN_M6
+straps core PDN_M7
+straps core PDN_M8
+straps core PDN_M9
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Default via arrays between these pairs break the deck's cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_CUT_M6_M7)
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_M8_M9)
+
+# -----------------------------------------------------------------------------
+# Macros: the core's M5 straps cross their M4 rails
+# -----------------------------------------------------------------------------
+set halo $::env(MACRO_HALO)
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

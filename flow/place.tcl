@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# place.tcl: timing-driven placement, repair and legalization
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage $::env(FLOW_BUILD)/4_scan.odb
+set block [ord::get_db_block]
+file mkdir $::env(FLOW_BUILD)/reports
+
+# Chains are stitched by the places of the global placement, so their wires
+# do not pull at it
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report $::env(FLOW_BUILD)/reports/5_place
+report_design_area
+report_design_area > $report.area.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup slack by clock, from the failing endpoints of each
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set endpoints $report.$name.rpt
+  report_checks -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -format end > $endpoints
+  set worst ""
+  set total 0.0
+  set failing 0
+  set handle [open $endpoints]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> slack state]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$state eq "VIOLATED"} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+  }
+  close $handle
+  puts [format "place: %-9s WNS %9s ps, TNS %10.1f ps, %d failing endpoints" $name $worst $total $failing]
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+  > $report.setup.rpt
+report_checks -path_delay min -group_path_count 5 > $report.hold.rpt
+
+# Congestion from a global route estimate
+global_route -allow_congestion -verbose -congestion_iterations 20 \
+  -congestion_report_file $report.congestion.rpt
+
+save_stage 5_place

@@ -1,0 +1,87 @@
+# -----------------------------------------------------------------------------
+# settings.mk: layout settings of egx by flow stage
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF           = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF             = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_NAMES        = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export LIB_DIR            = $(PLATFORM_DIR)/lib/NLDM
+export LIB_FILES          = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                            $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export MAKE_TRACKS        = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE         = asap7sc7p5t
+export NUM_CORES          = 8
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# CORE_ASPECT_RATIO is height over width, as in OpenROAD
+export CORE_UTILIZATION   = 60
+export CORE_ASPECT_RATIO  = 0.370
+
+# A margin of whole rows keeps the rows in step with the M2 track pattern
+export CORE_MARGIN        = 2.16
+export PORT_BAND          = 16
+export LOGIC_BAND_MIN     = 20
+export MACRO_HALO         = 2.0
+export FIFO_CHANNEL       = 24.0
+export CHANNEL_MOUTH      = 6.0
+export CHANNEL_MIN        = 14.0
+export TAP_CELL_NAME      = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE       = 25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+export PIN_LAYERS_SOUTH   = M3 M5 M7
+export PIN_LAYERS_NORTH   = M5 M7
+export PIN_LAYER_CLOCK    = M7
+export PIN_SAME_LAYER_GAP = 0.20
+export PIN_CLOCK_GAP      = 2.0
+export CLOCK_ENTRY        = u_mux_core.* u_mux_link.* u_occ_core.* u_occ_link.*
+export CLOCK_ENTRY_SIZE   = 16 12
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# Strap sets: layer width spacing pitch offset (um)
+export PDN_M5             = M5 0.120 0.072 5.400 0.300
+export PDN_M6             = M6 0.288 0.096 5.400 0.513
+export PDN_M7             = M7 0.544 0.160 10.800 2.000
+export PDN_M8             = M8 1.600 1.000 21.600 4.000
+export PDN_M9             = M9 1.600 1.000 21.600 4.000
+export PDN_CUT_M6_M7      = 0.078
+export PDN_CUT_M8_M9      = 0.114
+export PDN_PIN_LAYERS     = M8 M9
+export M8_RESISTANCE      = 8.4e-3
+export M9_RESISTANCE      = 8.9e-3
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+export SCAN_CHAINS        = 80
+export SCAN_MAX_LENGTH    = 400
+export SCAN_SKIP          = u_occ_core* u_occ_link* u_rst_sync*
+export SCAN_FIRST_STAGE   = *stage1_q* *sync_stage1*
+export SCAN_CLOCKS        = core_clk link_clk reg_clk
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_BUFFER        = BUFx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# Scan flops come from the swap only, and DFFHQx4 has no scan twin
+export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export PLACE_DENSITY      = 0.66
+# Best draw of seeds 1 to 4 by placed slack; setup TNS moves by a factor of four between draws
+export PLACE_SEED         = 2
+export PICTURE_WIDTH      = 1200
+export PICTURE_RESOLUTION = 0.12
