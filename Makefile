@@ -1,0 +1,35 @@
+# -----------------------------------------------------------------------------
+# Makefile: egx build, checks and hand-off views
+# -----------------------------------------------------------------------------
+BUILD ?= build
+export BUILD
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+include formal/model.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/egx.toml
+FUNCTION_CHECKS ?= lock,design,bench
+
+# -----------------------------------------------------------------------------
+# Sign-off groups that CI runs
+# -----------------------------------------------------------------------------
+.PHONY: all ci function early signoff
+
+all: flow-place flow-picture
+
+# The bench, and mutants once the bench passes, on the RTL alone
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+early: $(FLOW_BUILD)/5_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(BUILD)/signoff/early
+
+ci: function synth flow-place early check-floorplan
+
+# Whole sign-off of the last layout, outside CI
+signoff: all
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/egx
