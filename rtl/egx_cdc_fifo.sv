@@ -52,28 +52,43 @@ module egx_cdc_fifo (
     end
   endfunction
 
+  // Full test of a write pointer against a read pointer
+  function automatic logic is_full(input logic [6:0] write_pointer, input logic [6:0] read_pointer);
+    is_full = (write_pointer[6] != read_pointer[6]) && (write_pointer[5:0] == read_pointer[5:0]);
+  endfunction
+
   logic [1:0]   w_state_q;
   logic [1:0]   r_state_at_w;
   logic         w_flowing;
-  logic         w_leave;
+  logic         w_leaving;
+  logic         w_flushing;
   logic         w_open_q;
+  logic         w_open_next;
   logic [6:0]   w_pointer_q;
+  logic [6:0]   w_pointer_plus;
   logic [6:0]   w_gray_q;
   logic [6:0]   r_gray_at_w;
   logic [6:0]   r_pointer_at_w_q;
   logic [6:0]   r_seen_q;
-  logic         w_full;
+  logic         w_full_next;
+  logic         w_ready_q;
   logic         w_write;
-  logic [6:0]   freed_next;
+  logic         flowed_q;
+  logic         left_q;
+  logic [6:0]   read_step_q;
+  logic [6:0]   write_end_q;
+  logic [6:0]   read_end_q;
   logic [6:0]   freed_q;
 
   logic [1:0]   r_state_q;
   logic [1:0]   w_state_at_r;
   logic         r_flowing;
   logic [6:0]   r_pointer_q;
+  logic [6:0]   r_pointer_plus;
   logic [6:0]   r_gray_q;
   logic [6:0]   w_gray_at_r;
   logic [6:0]   w_pointer_at_r_q;
+  logic         r_filled_q;
   logic         r_can_read;
   logic         r_read;
   logic         memory_valid_q;
@@ -154,67 +169,84 @@ module egx_cdc_fifo (
     r_pointer_at_w_q <= to_binary(r_gray_at_w);
   end
 
-  assign w_flowing = (w_state_q == JOIN_UP) && (r_state_at_w == JOIN_UP);
-  assign w_leave   = (w_state_q == JOIN_UP) && !r_state_at_w[0];
-  assign w_full    = (w_pointer_q[6] != r_seen_q[6]) && (w_pointer_q[5:0] == r_seen_q[5:0]);
-  assign w_ready   = w_open && !w_full;
-  assign w_write   = w_valid && w_ready;
+  assign w_flowing      = (w_state_q == JOIN_UP) && (r_state_at_w == JOIN_UP);
+  assign w_leaving      = (w_state_q == JOIN_UP) && !r_state_at_w[0];
+  assign w_flushing     = (w_state_q == JOIN_LEAVING);
+  assign w_write        = w_valid && w_ready_q;
+  assign w_pointer_plus = w_pointer_q + 7'd1;
 
-  // After its own reset the write side takes data at once, because the read
-  // side is bound to restart at 0. After the read side has left, it stays
-  // closed until the two sides have joined again.
+  // The write side closes on the edge that enters LEAVING and flushes in the
+  // LEAVING cycle itself, so w_open and w_ready are plain flops. A write taken
+  // in the cycle that sees the read side go is flushed and freed with the rest.
+  assign w_open_next = !w_leaving && !w_flushing && (w_open_q || w_flowing);
+
+  // Full is prepared for both outcomes from the read pointer as seen one
+  // cycle earlier, and this cycle's write only picks one of them.
+  assign w_full_next = !w_flushing &&
+                       (w_write ? is_full(w_pointer_plus, r_seen_q) : is_full(w_pointer_q, r_seen_q));
+
   always_ff @(posedge w_clk) begin
     if (!w_rst_n) begin
       w_state_q   <= JOIN_DOWN;
       w_open_q    <= 1'b1;
+      w_ready_q   <= 1'b1;
       w_pointer_q <= '0;
       w_gray_q    <= '0;
       r_seen_q    <= '0;
     end else begin
       w_state_q <= join_next(w_state_q, r_state_at_w);
+      w_open_q  <= w_open_next;
+      w_ready_q <= w_open_next && !w_full_next;
 
-      if (w_leave) begin
-        w_open_q    <= 1'b0;
+      if (w_flushing) begin
         w_pointer_q <= '0;
         w_gray_q    <= '0;
         r_seen_q    <= '0;
       end else begin
         if (w_flowing) begin
-          w_open_q <= 1'b1;
           r_seen_q <= r_pointer_at_w_q;
         end
 
         if (w_write) begin
-          w_pointer_q <= w_pointer_q + 7'd1;
-          w_gray_q    <= to_gray(w_pointer_q + 7'd1);
+          w_pointer_q <= w_pointer_plus;
+          w_gray_q    <= to_gray(w_pointer_plus);
         end
       end
     end
   end
 
   // Freed entries, including those flushed when the read side leaves. The
-  // count is registered to keep the subtraction apart from the credit adder.
-  always_comb begin
-    if (w_leave) begin
-      freed_next = w_pointer_q - r_seen_q;
-    end else if (w_flowing) begin
-      freed_next = r_pointer_at_w_q - r_seen_q;
-    end else begin
-      freed_next = '0;
-    end
+  // read step is registered before it is chosen, and the flush takes copies
+  // of the two pointers, so neither subtraction shares a cycle with the join
+  // state, the loaded pointer nets or the credit adder.
+  always_ff @(posedge w_clk) begin
+    read_step_q <= r_pointer_at_w_q - r_seen_q;
+    write_end_q <= w_pointer_q;
+    read_end_q  <= r_seen_q;
   end
 
   always_ff @(posedge w_clk) begin
     if (!w_rst_n) begin
-      freed_q <= '0;
+      flowed_q <= 1'b0;
+      left_q   <= 1'b0;
+      freed_q  <= '0;
     end else begin
-      freed_q <= freed_next;
+      flowed_q <= w_flowing;
+      left_q   <= w_flushing;
+      if (left_q) begin
+        freed_q <= write_end_q - read_end_q;
+      end else if (flowed_q) begin
+        freed_q <= read_step_q;
+      end else begin
+        freed_q <= '0;
+      end
     end
   end
 
-  // Closed already in the cycle that flushes, so a flit offered then is
-  // dropped and credited by the link side instead of being lost.
-  assign w_open   = w_open_q && !w_leave;
+  // Closed in the cycle that flushes, so a flit offered then is dropped and
+  // credited by the link side instead of being lost.
+  assign w_open   = w_open_q;
+  assign w_ready  = w_ready_q;
   assign w_joined = w_flowing;
   assign w_freed  = freed_q;
 
@@ -241,8 +273,15 @@ module egx_cdc_fifo (
     w_pointer_at_r_q <= to_binary(w_gray_at_r);
   end
 
-  assign r_flowing  = (r_state_q == JOIN_UP) && (w_state_at_r == JOIN_UP);
-  assign r_can_read = r_flowing && (w_pointer_at_r_q != r_pointer_q);
+  // ---------------------------------------------------------------------------
+  // Read issue
+  // ---------------------------------------------------------------------------
+  // r_filled_q says that entries are waiting. It compares with the write
+  // pointer one cycle older, so a write side reset still reaches the state
+  // here before the pointer, and no compare sits in front of the read enable.
+  assign r_flowing      = (r_state_q == JOIN_UP) && (w_state_at_r == JOIN_UP);
+  assign r_pointer_plus = r_pointer_q + 7'd1;
+  assign r_can_read     = r_flowing && r_filled_q;
 
   // Two stages: the macro's own output register, then output_data_q
   assign output_load = memory_valid_q && (!output_valid_q || r_ready);
@@ -253,6 +292,7 @@ module egx_cdc_fifo (
       r_state_q      <= JOIN_DOWN;
       r_pointer_q    <= '0;
       r_gray_q       <= '0;
+      r_filled_q     <= 1'b0;
       memory_valid_q <= 1'b0;
       output_valid_q <= 1'b0;
     end else begin
@@ -261,6 +301,7 @@ module egx_cdc_fifo (
       if (!r_flowing) begin
         r_pointer_q    <= '0;
         r_gray_q       <= '0;
+        r_filled_q     <= 1'b0;
         memory_valid_q <= 1'b0;
         output_valid_q <= 1'b0;
       end else begin
@@ -268,8 +309,11 @@ module egx_cdc_fifo (
         output_valid_q <= output_load || (output_valid_q && !r_ready);
 
         if (r_read) begin
-          r_pointer_q <= r_pointer_q + 7'd1;
-          r_gray_q    <= to_gray(r_pointer_q + 7'd1);
+          r_pointer_q <= r_pointer_plus;
+          r_gray_q    <= to_gray(r_pointer_plus);
+          r_filled_q  <= w_pointer_at_r_q != r_pointer_plus;
+        end else begin
+          r_filled_q  <= w_pointer_at_r_q != r_pointer_q;
         end
       end
     end

@@ -22,7 +22,7 @@ module egx_link_rx (
   logic [255:0] flit_data_q;
   logic         flit_valid_q;
   logic [6:0]   remaining_q;
-  logic         at_header;
+  logic         at_header_q;
   logic         writing_q;
   logic         keep;
   logic         dropped;
@@ -33,16 +33,12 @@ module egx_link_rx (
   // ---------------------------------------------------------------------------
   // Pin registers
   // ---------------------------------------------------------------------------
+  // The valid register has no reset either. The reset synchronizer holds the
+  // plane in reset for two edges after rst_link_n rises, and a flit that the
+  // partner sends in the first cycle after the release must still be taken.
   always_ff @(posedge clk) begin
-    flit_data_q <= lnk_rx_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flit_valid_q <= 1'b0;
-    end else begin
-      flit_valid_q <= lnk_rx_valid;
-    end
+    flit_data_q  <= lnk_rx_data;
+    flit_valid_q <= lnk_rx_valid;
   end
 
   // ---------------------------------------------------------------------------
@@ -50,16 +46,17 @@ module egx_link_rx (
   // ---------------------------------------------------------------------------
   // A RETURN header is followed by 64 payload flits. Every other header,
   // GRANT or not, is one flit long, and the core side flags a bad type.
-  assign at_header = (remaining_q == 7'd0);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining_q <= '0;
+      at_header_q <= 1'b1;
     end else if (flit_valid_q) begin
-      if (at_header) begin
+      if (at_header_q) begin
         remaining_q <= (flit_data_q[3:0] == TYPE_RETURN) ? 7'd64 : 7'd0;
+        at_header_q <= (flit_data_q[3:0] != TYPE_RETURN);
       end else begin
         remaining_q <= remaining_q - 7'd1;
+        at_header_q <= (remaining_q == 7'd1);
       end
     end
   end
@@ -69,7 +66,7 @@ module egx_link_rx (
   // ---------------------------------------------------------------------------
   // Writing stops as soon as the FIFO closes and resumes only at a header, so
   // the core side never sees the tail of a message.
-  assign keep    = w_open && (at_header || writing_q);
+  assign keep    = w_open && (at_header_q || writing_q);
   assign w_valid = flit_valid_q && keep;
   assign w_data  = flit_data_q;
   assign dropped = flit_valid_q && !keep;
@@ -79,7 +76,7 @@ module egx_link_rx (
       writing_q <= 1'b0;
     end else if (!w_open) begin
       writing_q <= 1'b0;
-    end else if (flit_valid_q && at_header) begin
+    end else if (flit_valid_q && at_header_q) begin
       writing_q <= 1'b1;
     end
   end

@@ -24,8 +24,11 @@ module egx_link_tx (
 
   logic         credit_in_q;
   logic [5:0]   credits_q;
-  logic         have_credit;
+  logic [5:0]   credits_kept;
+  logic [5:0]   credits_spent;
+  logic         have_credit_q;
   logic [6:0]   position_q;
+  logic         in_segment_q;
   logic         pad_q;
   logic         padding;
   logic         take;
@@ -38,41 +41,48 @@ module egx_link_tx (
   // Credit counter
   // ---------------------------------------------------------------------------
   // This part runs on the ungated receive-plane branch, so a credit returned
-  // while the transmit branch is stopped is still counted.
+  // while the transmit branch is stopped is still counted. Both next counts
+  // are formed ahead, and send only selects one of them.
+  assign credits_kept  = credits_q + {5'd0, credit_in_q};
+  assign credits_spent = credits_q - {5'd0, !credit_in_q};
+
   always_ff @(posedge credit_clk) begin
     if (!rst_n) begin
-      credit_in_q <= 1'b0;
-      credits_q   <= CREDITS_INIT;
+      credit_in_q   <= 1'b0;
+      credits_q     <= CREDITS_INIT;
+      have_credit_q <= 1'b1;
     end else begin
-      credit_in_q <= lnk_tx_credit;
-      credits_q   <= credits_q + {5'd0, credit_in_q} - {5'd0, send};
+      credit_in_q   <= lnk_tx_credit;
+      credits_q     <= send ? credits_spent : credits_kept;
+      have_credit_q <= credit_in_q || (send ? (credits_q > 6'd1) : have_credit_q);
     end
   end
-
-  assign have_credit = (credits_q != 6'd0);
 
   // ---------------------------------------------------------------------------
   // Segment framing and padding
   // ---------------------------------------------------------------------------
   // Once the core side is gone, a segment already begun is finished with zero
   // flits, and nothing new is taken until that is done.
-  assign padding     = pad_q || (!r_up && position_q != 7'd0);
-  assign r_ready     = have_credit && !padding;
+  assign padding     = pad_q || (!r_up && in_segment_q);
+  assign r_ready     = have_credit_q && !padding;
   assign take        = r_valid && r_ready;
-  assign send        = take || (padding && have_credit);
+  assign send        = take || (padding && have_credit_q);
   assign segment_end = send && (position_q == LAST_POSITION);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      position_q <= '0;
-      pad_q      <= 1'b0;
+      position_q   <= '0;
+      in_segment_q <= 1'b0;
+      pad_q        <= 1'b0;
     end else begin
       pad_q <= padding && !segment_end;
 
       if (segment_end) begin
-        position_q <= '0;
+        position_q   <= '0;
+        in_segment_q <= 1'b0;
       end else if (send) begin
-        position_q <= position_q + 7'd1;
+        position_q   <= position_q + 7'd1;
+        in_segment_q <= 1'b1;
       end
     end
   end
@@ -80,10 +90,10 @@ module egx_link_tx (
   // ---------------------------------------------------------------------------
   // Pin registers
   // ---------------------------------------------------------------------------
+  // The data register loads in every cycle, so its 256 enables do not wait for
+  // send. It matters only under valid_q.
   always_ff @(posedge clk) begin
-    if (send) begin
-      data_q <= take ? r_data : '0;
-    end
+    data_q <= padding ? '0 : r_data;
   end
 
   always_ff @(posedge clk) begin
@@ -98,6 +108,6 @@ module egx_link_tx (
   assign lnk_tx_valid = valid_q;
 
   // The branch must see one more edge after the last flit to drop valid_q.
-  assign active = (position_q != 7'd0) || pad_q || valid_q;
+  assign active = in_segment_q || pad_q || valid_q;
 
 endmodule

@@ -214,11 +214,13 @@ module egx_packer (
   logic         drop_beat;
   logic         segment_end;
 
+  // A FIFO is ready only while it is open, so room covers links_up here and
+  // the write decision takes the two registered readies alone.
   assign links_up = &w_up;
   assign room     = &w_ready;
 
-  assign write_header = ~in_segment_q & (desc_count_q != 2'd0) & links_up & room;
-  assign write_beat   = in_segment_q & ~discard_q & links_up & room & beat_avail;
+  assign write_header = ~in_segment_q & (desc_count_q != 2'd0) & room;
+  assign write_beat   = in_segment_q & ~discard_q & room & beat_avail;
   assign drop_beat    = in_segment_q & (discard_q | ~links_up) & beat_avail;
   assign consume      = write_beat | drop_beat;
   assign segment_end  = consume & (write_beat_q == 6'd63);
