@@ -228,23 +228,14 @@ module egx_tracker #(
   logic [7:0]          no_rows;
   logic [7:0]          granted;
   logic [63:0]         word_clear;
-  logic [16:0]         word_sum;
   logic [63:0]         alloc_clear_q;
   logic [ENTRIES-1:0]  alloc_apply_q;
-  logic [16:0]         word_sum_q;
 
-  // Counts are clamped at 8192 because no transfer holds more slots.
   always_comb begin
     word_clear = '0;
-    word_sum   = '0;
     for (int i = 0; i < 8; i++) begin
       no_rows[i] = split_word_q[16*i +: 16] == 16'd0;
       granted[i] = credit_word_q[8*i+7] & (credit_word_q[8*i +: 6] == run_xfer_q);
-      if (split_word_q[16*i+13 +: 3] != 3'd0) begin
-        word_sum = word_sum + 17'd8192;
-      end else begin
-        word_sum = word_sum + 17'(split_word_q[16*i +: 13]);
-      end
     end
     if (split_valid_q) begin
       word_clear[8*split_index_q +: 8] = no_rows;
@@ -266,25 +257,51 @@ module egx_tracker #(
 
   always_ff @(posedge clk) begin
     alloc_clear_q <= word_clear;
-    word_sum_q    <= split_valid_q ? word_sum : 17'd0;
   end
 
+  // ---------------------------------------------------------------------------
   // Outstanding tags: rows * segments * two halves
-  logic [13:0]         total_q;
-  logic [17:0]         total_sum;
+  // ---------------------------------------------------------------------------
+  // Counts are clamped at 8192 because no transfer holds more slots. Each word
+  // is summed as two registered halves of four counts, the halves go into an
+  // unclamped total, and the clamp is applied with the segment product, so
+  // every stage holds one adder.
+  function automatic logic [13:0] clamped(input logic [15:0] count);
+    return (count[15:13] != 3'd0) ? 14'd8192 : {1'b0, count[12:0]};
+  endfunction
+
+  logic [1:0][15:0]    quad_sum_q;
+  logic [19:0]         total_q;
+  logic                total_over;
+  logic [13:0]         rows;
+  logic [3:0]          segments;
   logic [16:0]         product_q;
 
-  assign total_sum = 18'(total_q) + 18'(word_sum_q);
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (split_valid_q) begin
+        quad_sum_q[h] <= 16'(clamped(split_word_q[64*h      +: 16])) + 16'(clamped(split_word_q[64*h + 16 +: 16]))
+                       + 16'(clamped(split_word_q[64*h + 32 +: 16])) + 16'(clamped(split_word_q[64*h + 48 +: 16]));
+      end else begin
+        quad_sum_q[h] <= '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (alloc_fire) begin
       total_q <= '0;
-    end else if (total_sum > 18'd8192) begin
-      total_q <= 14'd8192;
     end else begin
-      total_q <= total_sum[13:0];
+      total_q <= total_q + 20'(quad_sum_q[0]) + 20'(quad_sum_q[1]);
     end
-    product_q <= 17'(total_q) * (17'(run_rseg_m1_q) + 17'd1);
+  end
+
+  assign total_over = (total_q[19:14] != 6'd0) || (total_q[13] && (total_q[12:0] != 13'd0));
+  assign rows       = total_over ? 14'd8192 : total_q[13:0];
+  assign segments   = 4'(run_rseg_m1_q) + 4'd1;
+
+  always_ff @(posedge clk) begin
+    product_q <= 17'(rows) * 17'(segments);
   end
 
   // ---------------------------------------------------------------------------
@@ -302,7 +319,7 @@ module egx_tracker #(
   logic [ENTRIES-1:0][63:0]           mask_q;
   logic [ENTRIES-1:0][COUNT_BITS-1:0] count_q;
   logic [ENTRIES-1:0][3:0]            grant_hit_q;
-  logic [ENTRIES-1:0][3:0]            return_hit_q;
+  logic [ENTRIES-1:0][2:0]            return_count_q;
   logic [3:0][63:0]                   grant_bits_q;
 
   // Grant and return match (edge 3 of the grant path)
@@ -312,18 +329,31 @@ module egx_tracker #(
     end
   end
 
+  // The return tags of an entry are counted here, so the wakeup loop below
+  // subtracts a registered number.
+  logic [ENTRIES-1:0][3:0] return_hit;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int g = 0; g < 4; g++) begin
+        return_hit[e][g] = ret_valid[g] & valid_q[e]
+                         & ({tag_xfer_q[e], tag_chunk_q[e]} == {ret_xfer[g], ret_chunk[g]});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_hit_q  <= '0;
-      return_hit_q <= '0;
+      grant_hit_q    <= '0;
+      return_count_q <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         for (int g = 0; g < 4; g++) begin
-          grant_hit_q[e][g]  <= cg_valid[g] & valid_q[e]
-                              & ({tag_xfer_q[e], tag_chunk_q[e]} == {cg_xfer[g], cg_chunk[g]});
-          return_hit_q[e][g] <= ret_valid[g] & valid_q[e]
-                              & ({tag_xfer_q[e], tag_chunk_q[e]} == {ret_xfer[g], ret_chunk[g]});
+          grant_hit_q[e][g] <= cg_valid[g] & valid_q[e]
+                             & ({tag_xfer_q[e], tag_chunk_q[e]} == {cg_xfer[g], cg_chunk[g]});
         end
+        return_count_q[e] <= 3'(return_hit[e][0]) + 3'(return_hit[e][1])
+                           + 3'(return_hit[e][2]) + 3'(return_hit[e][3]);
       end
     end
   end
@@ -331,7 +361,6 @@ module egx_tracker #(
   // Wakeup loop: mask clear and zero test (edge 4)
   logic [ENTRIES-1:0][63:0] mask_clear;
   logic [ENTRIES-1:0][63:0] mask_next;
-  logic [ENTRIES-1:0][2:0]  return_hits;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -341,9 +370,7 @@ module egx_tracker #(
           mask_clear[e] = mask_clear[e] | grant_bits_q[g];
         end
       end
-      mask_next[e]   = mask_q[e] & ~mask_clear[e];
-      return_hits[e] = 3'(return_hit_q[e][0]) + 3'(return_hit_q[e][1])
-                     + 3'(return_hit_q[e][2]) + 3'(return_hit_q[e][3]);
+      mask_next[e] = mask_q[e] & ~mask_clear[e];
     end
   end
 
@@ -387,18 +414,35 @@ module egx_tracker #(
     end
   end
 
-  // Outstanding count, saturating at zero
+  // Outstanding count, saturating at zero. At most four tags arrive in a
+  // cycle, so only the low three bits are subtracted and the upper part
+  // takes its precomputed decrement on a borrow.
+  logic [ENTRIES-1:0][3:0]            count_low_diff;
+  logic [ENTRIES-1:0][COUNT_BITS-4:0] count_upper_less;
+  logic [ENTRIES-1:0]                 count_upper_zero;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      count_low_diff[e]   = {1'b0, count_q[e][2:0]} - {1'b0, return_count_q[e]};
+      count_upper_less[e] = count_q[e][COUNT_BITS-1:3] - 1'b1;
+      count_upper_zero[e] = count_q[e][COUNT_BITS-1:3] == '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (finish_pipe_q[3] && read_entry_q[e]) begin
         count_q[e]   <= {product_q, 1'b0};
         drained_q[e] <= product_q == 17'd0;
-      end else if (count_q[e] > COUNT_BITS'(return_hits[e])) begin
-        count_q[e]   <= count_q[e] - COUNT_BITS'(return_hits[e]);
-        drained_q[e] <= 1'b0;
-      end else begin
+      end else if (count_upper_zero[e] && (count_low_diff[e][3] || count_low_diff[e][2:0] == 3'd0)) begin
         count_q[e]   <= '0;
         drained_q[e] <= 1'b1;
+      end else if (count_low_diff[e][3]) begin
+        count_q[e]   <= {count_upper_less[e], count_low_diff[e][2:0]};
+        drained_q[e] <= 1'b0;
+      end else begin
+        count_q[e]   <= {count_q[e][COUNT_BITS-1:3], count_low_diff[e][2:0]};
+        drained_q[e] <= 1'b0;
       end
     end
   end
