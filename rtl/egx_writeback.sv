@@ -286,7 +286,10 @@ module egx_writeback (
   logic [1:0]   skid_rd_q;
   logic [2:0]   skid_count_q;
   logic         out_valid_q;
-  beat_t        out_q;
+  beat_t        out_next;
+  logic [511:0] out_data_q;
+  logic [12:0]  out_row_q;
+  tag_t         out_tag_q;
   logic         out_load;
   logic         skid_pop;
   logic         skid_push;
@@ -326,19 +329,34 @@ module egx_writeback (
     if (skid_push) begin
       skid_q[skid_wr_q] <= arrival;
     end
-    if (skid_pop) begin
-      out_q <= skid_q[skid_rd_q];
-    end else if (bypass) begin
-      out_q <= arrival;
+  end
+
+  assign out_next = skid_pop ? skid_q[skid_rd_q] : arrival;
+
+  // Only the data word goes without a reset. The stream fields are known from
+  // reset on, although they count only under valid.
+  always_ff @(posedge clk) begin
+    if (skid_pop || bypass) begin
+      out_data_q <= out_next.data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_row_q <= '0;
+      out_tag_q <= '0;
+    end else if (skid_pop || bypass) begin
+      out_row_q <= out_next.row;
+      out_tag_q <= out_next.tag;
     end
   end
 
   assign fab_out_valid = out_valid_q;
-  assign fab_out_data  = out_q.data;
-  assign fab_out_row   = out_q.row;
-  assign fab_out_seg   = out_q.tag.seg;
-  assign fab_out_beat  = out_q.tag.beat;
-  assign fab_out_last  = out_q.tag.last;
+  assign fab_out_data  = out_data_q;
+  assign fab_out_row   = out_row_q;
+  assign fab_out_seg   = out_tag_q.seg;
+  assign fab_out_beat  = out_tag_q.beat;
+  assign fab_out_last  = out_tag_q.last;
 
   // ---------------------------------------------------------------------------
   // Return tags
@@ -364,8 +382,8 @@ module egx_writeback (
   end
 
   always_ff @(posedge clk) begin
-    last_xfer_q  <= out_q.tag.xfer;
-    last_chunk_q <= out_q.tag.chunk;
+    last_xfer_q  <= out_tag_q.xfer;
+    last_chunk_q <= out_tag_q.chunk;
     if (ready_q && last_shown_q) begin
       ret_xfer  <= last_xfer_q;
       ret_chunk <= last_chunk_q;
