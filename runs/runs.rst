@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst: table of flow runs
+.. ----------------------------------------------------------------------------
+
+==========
+Flow runs
+==========
+
+Every run that reached a stage is listed below, newest last. Timing is at SS
+against the functional SDC, with placement parasitics and ideal clocks until a
+clock tree exists. 
+
+=============  ===========  =========  ==========  ========  ========  =====  ========  ====================
+Run            Stage        core WNS   core TNS    link WNS  Hold      DRC    Overflow  Design area (um2)
+=============  ===========  =========  ==========  ========  ========  =====  ========  ====================
+synth-sizing   synthesis    n/a        n/a         n/a       n/a       n/a    n/a       17,299 cells (64)
+place-64a      placement    -180 ps    -61.8 ns    +69.2 ps  n/a       n/a    n/a       61,021 (62 %)
+place-64b      placement    -131 ps    -90.7 ns    -11.9 ps  -6.6 ps   n/a    0         not recorded (62 %)
+place-24       placement    -133 ps    -23.2 ns    +78.3 ps  -6.6 ps   n/a    0         56,761 (62 %)
+=============  ===========  =========  ==========  ========  ========  =====  ========  ====================
+
+Design area counts cells, taps and macros; the macros take 39,666 um2.
+
+Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
+(first placements and the failing path groups).
