@@ -9,6 +9,7 @@
 SYNTH    := gatesyn
 PNR      := laypnr
 SIM      := poppy sim
+SIM_NETLIST_OPTIONS := -nospecify --threads 3
 VERILATE := poppy verilate
 EQUIV    := eqcheck
 
