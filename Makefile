@@ -9,6 +9,7 @@ export BUILD
 include tools/tools.mk
 include flow/flow.mk
 include formal/model.mk
+include checks/checks.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/egx.toml
@@ -28,7 +29,7 @@ function:
 early: $(FLOW_BUILD)/5_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(BUILD)/signoff/early
 
-ci: function synth flow-place early check-floorplan
+ci: function synth flow-place early check-floorplan check-scan check-capture check-cells
 
 # Whole sign-off of the last layout, outside CI
 signoff: all

@@ -627,6 +627,9 @@ must keep to the rules below.
 
 * ``scan_clk`` stays low for at least 8 cycles of the slower fast clock
   (``link_clk``) before and after every edge of ``scan_en``.
+* ``reg_clk`` is also held low from before to after every edge of ``scan_en``,
+  because the register domain's mux select follows ``test_mode`` and
+  ``scan_en`` directly and has no gate behind it.
 * ``core_clk`` and ``link_clk`` run throughout shift and capture, because the
   clock controllers switch the muxes and pass the capture pulses on them.
 * ``occ_start`` rises at least 8 ``link_clk`` cycles after ``scan_en`` falls.

@@ -107,22 +107,47 @@ proc scan_link {from to} {
 }
 
 # The tail buffer keeps the port load off the last flop's functional net
+# Synthesis ties each RTL scan output low, sometimes through a buffer. Once
+# the port leaves that net, walk back and remove the tie and buffers that now
+# drive nothing, or the netlist keeps a second driver named after the port.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc scan_tail {name port index x y} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]] &&
-          [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_driver $old
   }
   set net [odb::dbNet_create $block "scan_out_net_$index"]
   $bterm connect $net
