@@ -142,6 +142,7 @@ module egx_credit (
   logic [3:0][QUEUE_DEPTH-1:0]       queue_valid_q;
   logic [3:0][QUEUE_DEPTH-1:0][17:0] queue_entry_q;
   logic [3:0][QUEUE_DEPTH-1:0]       queue_valid_next;
+  logic [3:0][QUEUE_DEPTH-1:0]       queue_below_valid;
   logic [3:0][QUEUE_DEPTH-1:0][17:0] queue_entry_next;
   logic [3:0]                        queue_pop;
   logic [3:0][17:0]                  queue_head;
@@ -160,9 +161,11 @@ module egx_credit (
         end
         queue_valid_next[p][QUEUE_DEPTH-1] = 1'b0;
       end
+      // A new grant goes into the lowest free slot
+      queue_below_valid[p] = {queue_valid_next[p][QUEUE_DEPTH-2:0], 1'b1};
       if (grant_store[p]) begin
-        for (int j = QUEUE_DEPTH - 1; j >= 0; j--) begin
-          if (!queue_valid_next[p][j] && (j == 0 || queue_valid_next[p][j-1])) begin
+        for (int j = 0; j < QUEUE_DEPTH; j++) begin
+          if (!queue_valid_next[p][j] && queue_below_valid[p][j]) begin
             queue_valid_next[p][j] = 1'b1;
             queue_entry_next[p][j] = {grant_xfer[p], grant_chunk[p], grant_peer[p]};
           end
@@ -410,6 +413,8 @@ module egx_credit (
   logic [5:0]  keep_xfer;
   logic        record_granted;
   logic [5:0]  record_xfer;
+  logic        record_live;
+  logic [5:0]  cfg_xfer_next_q;
   logic        collision;
 
   assign s3_word_data   = s3_entry_q[3] ? rdata_odd_q : rdata_even_q;
@@ -418,6 +423,11 @@ module egx_credit (
   assign keep_xfer      = s3_xfer + 6'd1;
   assign record_granted = s3_word_data[8*s3_slot+7];
   assign record_xfer    = s3_word_data[8*s3_slot +: 6];
+  assign record_live    = (record_xfer == cfg_xfer) || (record_xfer == cfg_xfer_next_q);
+
+  always_ff @(posedge clk) begin
+    cfg_xfer_next_q <= cfg_xfer + 6'd1;
+  end
 
   // Records: [7] granted, [6] duplicate, [5:0] xfer
   always_comb begin
@@ -429,12 +439,13 @@ module egx_credit (
           s3_write_data[8*i +: 8] = 8'd0;
         end
       end
-    end else if (!record_granted) begin
-      s3_write_data[8*s3_slot +: 8] = {2'b10, s3_xfer};
-    end else if (record_xfer == s3_xfer) begin
+    end else if (record_granted && record_xfer == s3_xfer) begin
       s3_write_data[8*s3_slot+6] = 1'b1;
-    end else begin
+    end else if (record_granted && record_live) begin
       collision = 1'b1;
+    end else begin
+      // Empty, or a stale grant of a transfer that is neither live one
+      s3_write_data[8*s3_slot +: 8] = {2'b10, s3_xfer};
     end
   end
 
