@@ -125,11 +125,14 @@ module egx_csr (
   assign launch = req_pin_q & ~req_level_q & ~wait_release_q & ~ack_seen;
 
   // A request held across a register reset is never served twice, because
-  // the port first waits for csr_req to fall after the reset.
+  // the port first waits for csr_req to fall. Only a request that was in
+  // flight, or already served, when the reset came and that stays high
+  // through the reset is waited for. One raised while the reset synchronizer
+  // still holds the port is served once the reset ends.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       req_level_q    <= 1'b0;
-      wait_release_q <= 1'b1;
+      wait_release_q <= (wait_release_q | req_level_q) & req_pin_q;
       csr_ack        <= 1'b0;
       csr_rdata      <= '0;
     end else begin
@@ -335,9 +338,11 @@ module egx_csr (
   logic start_refused;
 
   assign command       = decode & access_write_q & (access_addr_q == ADDR_COMMAND);
+  // A start written together with clear_tables is always refused, so the
+  // clear acts alone.
   assign start_refused = command & ~access_wdata_q[1]
                        & ((access_wdata_q[2] & busy)
-                         | (~access_wdata_q[2] & access_wdata_q[0] & (~enable_q | busy | clearing)));
+                         | (access_wdata_q[0] & (access_wdata_q[2] | ~enable_q | busy | clearing)));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
