@@ -386,7 +386,10 @@ module egx_reorder (
   assign head_slot  = queue_slot[head_ptr_q];
   assign head_seg   = queue_seg[head_ptr_q];
 
-  assign holds_data = (count_q != 4'd0) | grant_pending_q | (|buffer_valid_q) | (payload_left_q != 7'd0);
+  // The plane's clock gate follows this, so it also covers a bank read whose
+  // data still has to be registered and the pulse registers that must fall.
+  assign holds_data = (count_q != 4'd0) | grant_pending_q | (|buffer_valid_q) | (payload_left_q != 7'd0)
+                    | read_q | err_rx_framing | cnt_dropped_returns;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
