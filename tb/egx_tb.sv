@@ -1346,6 +1346,7 @@ module egx_tb;
     longint       sent;
     longint       returned;
     longint       taken_before;
+    int           last_run;
     small_case  = load_case("small");
     medium_case = load_case("medium");
     reset_all();
@@ -1422,16 +1423,26 @@ module egx_tb;
     check_transfer_end(32'h0, 2, 2);
 
     // Records of transfer 53, which software skips on purpose, must not launch 54;
-    // a grant of 54 that meets one of them is lost and flagged
+    // a grant of 54 replaces such a stale record without an error
     grant_all(small_case, 53);
     wait_link_quiet(50, 20000);
     expect_credit_record(small_case.run_chunk[0], small_case.run_peer[0], 53, "grant recorded for transfer 53");
     configure(small_case, 54);
     arm(small_case, 54);
-    u_partner.send_grant(0, 6'd54, 6'(small_case.run_chunk[small_case.run_chunk.size() - 1]),
-                         6'(small_case.run_peer[small_case.run_chunk.size() - 1]), 1'b0);
+    last_run = small_case.run_chunk.size() - 1;
+    u_partner.send_grant(0, 6'd54, 6'(small_case.run_chunk[last_run]), 6'(small_case.run_peer[last_run]), 1'b0);
     wait_link_quiet(50, 20000);
-    expect_errors(32'h1 << ERR_CREDIT_COLLISION, "grant onto a record of another transfer");
+    expect_errors(32'h0, "grant of 54 onto a stale record of 53");
+    expect_credit_record(small_case.run_chunk[last_run], small_case.run_peer[last_run], 54,
+                         "stale record replaced by transfer 54");
+
+    // A grant of 54 that meets a record of 55, the other live transfer, is lost and flagged
+    u_partner.send_grant(0, 6'd55, 6'(small_case.run_chunk[0]), 6'(small_case.run_peer[0]), 1'b0);
+    wait_link_quiet(50, 20000);
+    u_partner.send_grant(0, 6'd54, 6'(small_case.run_chunk[0]), 6'(small_case.run_peer[0]), 1'b0);
+    wait_link_quiet(50, 20000);
+    expect_errors(32'h1 << ERR_CREDIT_COLLISION, "grant of 54 onto a record of 55");
+    expect_credit_record(small_case.run_chunk[0], small_case.run_peer[0], 55, "record of 55 kept");
     clear_errors();
     sent = segments_sent();
     start_transfer();
