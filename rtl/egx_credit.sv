@@ -440,12 +440,20 @@ module egx_credit (
         end
       end
     end else if (record_granted && record_xfer == s3_xfer) begin
-      s3_write_data[8*s3_slot+6] = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (s3_slot == 3'(i)) begin
+          s3_write_data[8*i+6] = 1'b1;
+        end
+      end
     end else if (record_granted && record_live) begin
       collision = 1'b1;
     end else begin
       // Empty, or a stale grant of a transfer that is neither live one
-      s3_write_data[8*s3_slot +: 8] = {2'b10, s3_xfer};
+      for (int i = 0; i < 8; i++) begin
+        if (s3_slot == 3'(i)) begin
+          s3_write_data[8*i +: 8] = {2'b10, s3_xfer};
+        end
+      end
     end
   end
 

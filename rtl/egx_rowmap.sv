@@ -80,10 +80,16 @@ module egx_rowmap (
   logic unused_index_bit;
   assign unused_index_bit = tbl_index[0];
 
+  // Entry writes take constant positions, because simulators differ on a
+  // part-select at a variable offset, which some readers lower to one.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       word_modified[m] = word_q[m];
-      word_modified[m][16 * tbl_entry +: 16] = (m >= 2) ? tbl_wdata_q[31:16] : tbl_wdata_q[15:0];
+      for (int i = 0; i < 8; i++) begin
+        if (tbl_entry == 3'(i)) begin
+          word_modified[m][16*i +: 16] = (m >= 2) ? tbl_wdata_q[31:16] : tbl_wdata_q[15:0];
+        end
+      end
     end
   end
 

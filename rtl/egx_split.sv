@@ -240,8 +240,12 @@ module egx_split (
   assign table_write_now = s3_valid_q & (s3_user_q == USER_TABLE) & tbl_write;
 
   always_comb begin
-    table_write_data                      = s3_data;
-    table_write_data[32*table_pair +: 32] = tbl_wdata;
+    table_write_data = s3_data;
+    for (int i = 0; i < 4; i++) begin
+      if (table_pair == 2'(i)) begin
+        table_write_data[32*i +: 32] = tbl_wdata;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
