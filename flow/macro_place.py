@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+import pin_order
+
 SITE_X = 0.054
 
 # Macro pins land on M4 tracks only when the macro's y is on the 48 nm track
@@ -122,6 +124,7 @@ def main():
 
     north = height - row_height
     cursor = 0.0
+    reorder_channel = {}
     for kind, west, east in groups:
         if kind == "stack":
             plan.place(west[0], cursor, north + row_height - west[0][3], "MY")
@@ -130,43 +133,60 @@ def main():
             plan.place(west[0], cursor, north, "MY")
         cursor += span(west[0])
         plan.blockage(cursor, north, cursor + channel, north + plan.mouth)
+        if (kind, west, east) in reorder:
+            reorder_channel[reorder.index((kind, west, east))] = cursor + channel / 2
         cursor += channel
         if east:
             plan.place(east[0], cursor, north, "R0")
             cursor += span(east[0])
 
-    # South: register files in stacks of two. A transmit FIFO sits between
-    # its fabric read and link transmit pins, both stacks facing one channel.
-    # Receive FIFOs face west, towards link receive pins and reorder logic.
+    # South: register files in stacks of two, two stacks to a FIFO, mirrored
+    # about the channel that holds the FIFO's pointers, synchronizers and read
+    # register, so that both stacks' pins face it. A column's transmit and
+    # receive FIFOs stand back to back under its link pins. The receive
+    # channel lies under the reorder channel, which draws the read register,
+    # as far as the transmit channel stays over the link transmit pins.
     port_band = float(os.environ["PORT_BAND"])
     fifo_channel = float(os.environ["FIFO_CHANNEL"])
     base = port_band
     stack_top = base
+    stack = span(units[("tx_fifo", 0)][0])
+    reach = stack + fifo_channel / 2 + plan.halo
+    south = pin_order.south_order()
+    seams = []
+    # Pin places before pin_order.py snaps them to tracks, within a track or two
+    pin_x = dict(zip(south, pin_order.spread(south, 1.0, width - 1.0)))
     for plane in range(4):
-        for unit, share, orients in (("tx_fifo", 0.25, ("MY", "R0")), ("rx_fifo", 0.75, ("R0", "R0"))):
+        seam = min(max(reorder_channel[plane] - reach, pin_x[f"lnk_tx{plane}_data[0]"] + reach),
+                   pin_x[f"lnk_rx{plane}_credit"] - reach)
+        for unit, side in (("tx_fifo", -1), ("rx_fifo", 1)):
             macros = units[(unit, plane)]
-            centre = width * (plane + share) / 4
-            west_x = centre - fifo_channel / 2 - macros[0][2]
-            east_x = centre + fifo_channel / 2
-            placed = []
+            if side > 0:
+                west_x = math.ceil((seam + plan.halo) / SITE_X - 1e-9) * SITE_X
+            else:
+                west_x = math.floor((seam - plan.halo) / SITE_X + 1e-9) * SITE_X - 2 * stack - fifo_channel
+            east_x = west_x + stack + fifo_channel
+            west, east = [], []
             for level in range(2):
                 y = base + level * STACK_PITCH
-                placed.append(macro_box(plan.place(macros[level], west_x, y, orients[0]), macros[level]))
-                placed.append(macro_box(plan.place(macros[2 + level], east_x, y, orients[1]), macros[2 + level]))
-            left = max(box[2] for box in placed if box[0] < centre)
-            right = min(box[0] for box in placed if box[0] > centre)
-            bottom = min(box[1] for box in placed)
-            top = max(box[3] for box in placed)
+                west.append(macro_box(plan.place(macros[level], west_x, y, "MY"), macros[level]))
+                east.append(macro_box(plan.place(macros[2 + level], east_x, y, "R0"), macros[2 + level]))
+            left = max(box[2] for box in west)
+            right = min(box[0] for box in east)
+            bottom = min(box[1] for box in west + east)
+            top = max(box[3] for box in west + east)
             plan.blockage(left, bottom - plan.mouth, right, bottom)
             plan.blockage(left, top, right, top + plan.mouth)
             stack_top = max(stack_top, top)
+        seams.append(seam)
 
     logic_band = north - stack_top
     logic_min = float(os.environ["LOGIC_BAND_MIN"])
     if logic_band < logic_min:
         sys.exit(f"macro_place: logic band of {logic_band:.2f} um, below {logic_min} um")
 
-    print(f"# north channels {channel:.2f} um, logic band {logic_band:.2f} um")
+    print(f"# north channels {channel:.2f} um, logic band {logic_band:.2f} um, "
+          f"FIFO seams at {' '.join(f'{seam:.2f}' for seam in seams)} um")
     print("\n".join(plan.lines))
 
 

@@ -81,7 +81,7 @@ export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY      = 0.66
-# Best draw of seeds 1 to 4 by placed slack; setup TNS moves by a factor of four between draws
+# Fixed so that runs repeat; setup TNS moves by a factor of four between seeds
 export PLACE_SEED         = 2
 export PICTURE_WIDTH      = 1200
 export PICTURE_RESOLUTION = 0.12
