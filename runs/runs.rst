@@ -17,9 +17,11 @@ synth-sizing   synthesis    n/a        n/a         n/a       n/a       n/a    n/
 place-64a      placement    -180 ps    -61.8 ns    +69.2 ps  n/a       n/a    n/a       61,021 (62 %)
 place-64b      placement    -131 ps    -90.7 ns    -11.9 ps  -6.6 ps   n/a    0         not recorded (62 %)
 place-24       placement    -133 ps    -23.2 ns    +78.3 ps  -6.6 ps   n/a    0         56,761 (62 %)
+place-24b      placement    -37.5 ps   -3.25 ns    +15.2 ps  -6.6 ps   n/a    0         56,774 (61 %)
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2.
 
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
-(first placements and the failing path groups).
+(first placements and the failing path groups), ``place_rtl_timing.rst`` (the
+first round of RTL timing fixes and the FIFO stacks facing their channels).
