@@ -169,6 +169,7 @@ module egx_csr (
 
   logic        req_seen;
   logic [1:0]  state_q;
+  logic        dropped_q;
   logic        access_write_q;
   logic [11:0] access_addr_q;
   logic [31:0] access_wdata_q;
@@ -213,14 +214,20 @@ module egx_csr (
   assign table_skip    = (table_sel_q == 2'd3) | (access_write_q & (busy | table_sel_q == 2'd2));
   assign table_forward = table_access & ~table_skip;
 
+  // A request that falls before its access is done was cut by a register
+  // reset. The access still completes but is not acknowledged, so a new
+  // request raised meanwhile cannot take the old reply, and it is served from
+  // IDLE with its own address and data.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state_q     <= ACCESS_IDLE;
+      dropped_q   <= 1'b0;
       ack_level_q <= 1'b0;
       tbl_valid   <= 1'b0;
     end else begin
       case (state_q)
         ACCESS_IDLE: begin
+          dropped_q <= 1'b0;
           if (req_seen) begin
             state_q <= ACCESS_DECODE;
           end
@@ -229,16 +236,26 @@ module egx_csr (
           if (table_forward) begin
             state_q   <= ACCESS_TABLE;
             tbl_valid <= 1'b1;
+            dropped_q <= !req_seen;
+          end else if (!req_seen) begin
+            state_q <= ACCESS_IDLE;
           end else begin
             state_q     <= ACCESS_DONE;
             ack_level_q <= 1'b1;
           end
         end
         ACCESS_TABLE: begin
+          if (!req_seen) begin
+            dropped_q <= 1'b1;
+          end
           if (tbl_done) begin
-            state_q     <= ACCESS_DONE;
-            ack_level_q <= 1'b1;
-            tbl_valid   <= 1'b0;
+            tbl_valid <= 1'b0;
+            if (dropped_q || !req_seen) begin
+              state_q <= ACCESS_IDLE;
+            end else begin
+              state_q     <= ACCESS_DONE;
+              ack_level_q <= 1'b1;
+            end
           end
         end
         default: begin
