@@ -65,7 +65,7 @@ module egx_cdc_fifo (
   logic         w_open_q;
   logic         w_open_next;
   logic [6:0]   w_pointer_q;
-  logic [6:0]   w_pointer_plus;
+  logic [6:0]   w_pointer_plus_q;
   logic [6:0]   w_gray_q;
   logic [6:0]   r_gray_at_w;
   logic [6:0]   r_pointer_at_w_q;
@@ -84,7 +84,7 @@ module egx_cdc_fifo (
   logic [1:0]   w_state_at_r;
   logic         r_flowing;
   logic [6:0]   r_pointer_q;
-  logic [6:0]   r_pointer_plus;
+  logic [6:0]   r_pointer_plus_q;
   logic [6:0]   r_gray_q;
   logic [6:0]   w_gray_at_r;
   logic [6:0]   w_pointer_at_r_q;
@@ -94,6 +94,9 @@ module egx_cdc_fifo (
   logic         memory_valid_q;
   logic         output_valid_q;
   logic         output_load;
+  logic [3:0]   memory_valid_copy_q;
+  logic [3:0]   output_valid_copy_q;
+  logic [3:0]   output_load_slice;
   logic [255:0] memory_rdata;
   logic [255:0] output_data_q;
 
@@ -173,7 +176,6 @@ module egx_cdc_fifo (
   assign w_leaving      = (w_state_q == JOIN_UP) && !r_state_at_w[0];
   assign w_flushing     = (w_state_q == JOIN_LEAVING);
   assign w_write        = w_valid && w_ready_q;
-  assign w_pointer_plus = w_pointer_q + 7'd1;
 
   // The write side closes on the edge that enters LEAVING and flushes in the
   // LEAVING cycle itself, so w_open and w_ready are plain flops. A write taken
@@ -181,35 +183,39 @@ module egx_cdc_fifo (
   assign w_open_next = !w_leaving && !w_flushing && (w_open_q || w_flowing);
 
   // Full is prepared for both outcomes from the read pointer as seen one
-  // cycle earlier, and this cycle's write only picks one of them.
+  // cycle earlier, and this cycle's write only picks one of them. The
+  // pointer is kept incremented in a register of its own for the same reason.
   assign w_full_next = !w_flushing &&
-                       (w_write ? is_full(w_pointer_plus, r_seen_q) : is_full(w_pointer_q, r_seen_q));
+                       (w_write ? is_full(w_pointer_plus_q, r_seen_q) : is_full(w_pointer_q, r_seen_q));
 
   always_ff @(posedge w_clk) begin
     if (!w_rst_n) begin
       w_state_q   <= JOIN_DOWN;
       w_open_q    <= 1'b1;
       w_ready_q   <= 1'b1;
-      w_pointer_q <= '0;
-      w_gray_q    <= '0;
-      r_seen_q    <= '0;
+      w_pointer_q      <= '0;
+      w_pointer_plus_q <= 7'd1;
+      w_gray_q         <= '0;
+      r_seen_q         <= '0;
     end else begin
       w_state_q <= join_next(w_state_q, r_state_at_w);
       w_open_q  <= w_open_next;
       w_ready_q <= w_open_next && !w_full_next;
 
       if (w_flushing) begin
-        w_pointer_q <= '0;
-        w_gray_q    <= '0;
-        r_seen_q    <= '0;
+        w_pointer_q      <= '0;
+        w_pointer_plus_q <= 7'd1;
+        w_gray_q         <= '0;
+        r_seen_q         <= '0;
       end else begin
         if (w_flowing) begin
           r_seen_q <= r_pointer_at_w_q;
         end
 
         if (w_write) begin
-          w_pointer_q <= w_pointer_plus;
-          w_gray_q    <= to_gray(w_pointer_plus);
+          w_pointer_q      <= w_pointer_plus_q;
+          w_pointer_plus_q <= w_pointer_plus_q + 7'd1;
+          w_gray_q         <= to_gray(w_pointer_plus_q);
         end
       end
     end
@@ -280,50 +286,67 @@ module egx_cdc_fifo (
   // pointer one cycle older, so a write side reset still reaches the state
   // here before the pointer, and no compare sits in front of the read enable.
   assign r_flowing      = (r_state_q == JOIN_UP) && (w_state_at_r == JOIN_UP);
-  assign r_pointer_plus = r_pointer_q + 7'd1;
   assign r_can_read     = r_flowing && r_filled_q;
 
-  // Two stages: the macro's own output register, then output_data_q
-  assign output_load = memory_valid_q && (!output_valid_q || r_ready);
-  assign r_read      = r_can_read && (!memory_valid_q || output_load);
+  // Two stages: the macro's own output register, then output_data_q. The
+  // two valid flags are kept once more per quarter of the data register, so
+  // r_ready reaches each quarter's load through one gate and a small fan-out.
+  assign output_load       = memory_valid_q && (!output_valid_q || r_ready);
+  assign output_load_slice = memory_valid_copy_q & (~output_valid_copy_q | {4{r_ready}});
+  assign r_read            = r_can_read && (!memory_valid_q || output_load);
 
   always_ff @(posedge r_clk) begin
     if (!r_rst_n) begin
-      r_state_q      <= JOIN_DOWN;
-      r_pointer_q    <= '0;
-      r_gray_q       <= '0;
-      r_filled_q     <= 1'b0;
-      memory_valid_q <= 1'b0;
-      output_valid_q <= 1'b0;
+      r_state_q           <= JOIN_DOWN;
+      r_pointer_q         <= '0;
+      r_pointer_plus_q    <= 7'd1;
+      r_gray_q            <= '0;
+      r_filled_q          <= 1'b0;
+      memory_valid_q      <= 1'b0;
+      output_valid_q      <= 1'b0;
+      memory_valid_copy_q <= '0;
+      output_valid_copy_q <= '0;
     end else begin
       r_state_q <= join_next(r_state_q, w_state_at_r);
 
       if (!r_flowing) begin
-        r_pointer_q    <= '0;
-        r_gray_q       <= '0;
-        r_filled_q     <= 1'b0;
-        memory_valid_q <= 1'b0;
-        output_valid_q <= 1'b0;
+        r_pointer_q         <= '0;
+        r_pointer_plus_q    <= 7'd1;
+        r_gray_q            <= '0;
+        r_filled_q          <= 1'b0;
+        memory_valid_q      <= 1'b0;
+        output_valid_q      <= 1'b0;
+        memory_valid_copy_q <= '0;
+        output_valid_copy_q <= '0;
       end else begin
-        memory_valid_q <= r_read || (memory_valid_q && !output_load);
-        output_valid_q <= output_load || (output_valid_q && !r_ready);
+        memory_valid_q      <= r_read || (memory_valid_q && !output_load);
+        output_valid_q      <= output_load || (output_valid_q && !r_ready);
+        memory_valid_copy_q <= {4{r_read || (memory_valid_q && !output_load)}};
+        output_valid_copy_q <= {4{output_load || (output_valid_q && !r_ready)}};
 
         if (r_read) begin
-          r_pointer_q <= r_pointer_plus;
-          r_gray_q    <= to_gray(r_pointer_plus);
-          r_filled_q  <= w_pointer_at_r_q != r_pointer_plus;
+          r_pointer_q      <= r_pointer_plus_q;
+          r_pointer_plus_q <= r_pointer_plus_q + 7'd1;
+          r_gray_q         <= to_gray(r_pointer_plus_q);
+          r_filled_q       <= w_pointer_at_r_q != r_pointer_plus_q;
         end else begin
-          r_filled_q  <= w_pointer_at_r_q != r_pointer_q;
+          r_filled_q <= w_pointer_at_r_q != r_pointer_q;
         end
       end
     end
   end
 
   always_ff @(posedge r_gated_clk) begin
-    if (output_load) begin
-      output_data_q <= memory_rdata;
+    for (int k = 0; k < 4; k++) begin
+      if (output_load_slice[k]) begin
+        output_data_q[64*k +: 64] <= memory_rdata[64*k +: 64];
+      end
     end
   end
+
+  a_valid_copy : assert property (@(posedge r_clk) disable iff (!r_rst_n)
+                                  memory_valid_copy_q == {4{memory_valid_q}}
+                                  && output_valid_copy_q == {4{output_valid_q}});
 
   assign r_valid  = output_valid_q && r_flowing;
   assign r_data   = output_data_q;

@@ -138,37 +138,39 @@ module egx_credit (
   // Record write queues, one per plane
   // ---------------------------------------------------------------------------
 
-  // Shift queues, so the head is always slot 0
+  // Shift queues, so the head is always slot 0. The slot that takes a new
+  // grant is found for both cases, with and without a pop, so the pop only
+  // selects between two prepared queues.
   logic [3:0][QUEUE_DEPTH-1:0]       queue_valid_q;
   logic [3:0][QUEUE_DEPTH-1:0][17:0] queue_entry_q;
   logic [3:0][QUEUE_DEPTH-1:0]       queue_valid_next;
-  logic [3:0][QUEUE_DEPTH-1:0]       queue_below_valid;
   logic [3:0][QUEUE_DEPTH-1:0][17:0] queue_entry_next;
+  logic [3:0][QUEUE_DEPTH:0]         queue_valid_ext;
+  logic [3:0][QUEUE_DEPTH-1:0]       queue_below_valid;
+  logic [3:0][QUEUE_DEPTH-1:0]       insert_kept;
+  logic [3:0][QUEUE_DEPTH-1:0]       insert_shifted;
   logic [3:0]                        queue_pop;
   logic [3:0][17:0]                  queue_head;
   logic [3:0]                        queue_head_valid;
+  logic [3:0][17:0]                  grant_entry;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      queue_head[p]       = queue_entry_q[p][0];
-      queue_head_valid[p] = queue_valid_q[p][0];
-      queue_valid_next[p] = queue_valid_q[p];
-      queue_entry_next[p] = queue_entry_q[p];
-      if (queue_pop[p]) begin
-        for (int j = 0; j < QUEUE_DEPTH - 1; j++) begin
-          queue_valid_next[p][j] = queue_valid_q[p][j+1];
-          queue_entry_next[p][j] = queue_entry_q[p][j+1];
-        end
-        queue_valid_next[p][QUEUE_DEPTH-1] = 1'b0;
-      end
-      // A new grant goes into the lowest free slot
-      queue_below_valid[p] = {queue_valid_next[p][QUEUE_DEPTH-2:0], 1'b1};
-      if (grant_store[p]) begin
-        for (int j = 0; j < QUEUE_DEPTH; j++) begin
-          if (!queue_valid_next[p][j] && queue_below_valid[p][j]) begin
-            queue_valid_next[p][j] = 1'b1;
-            queue_entry_next[p][j] = {grant_xfer[p], grant_chunk[p], grant_peer[p]};
-          end
+      queue_head[p]        = queue_entry_q[p][0];
+      queue_head_valid[p]  = queue_valid_q[p][0];
+      grant_entry[p]       = {grant_xfer[p], grant_chunk[p], grant_peer[p]};
+      queue_valid_ext[p]   = {1'b0, queue_valid_q[p]};
+      queue_below_valid[p] = {queue_valid_q[p][QUEUE_DEPTH-2:0], 1'b1};
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        insert_kept[p][j]    = grant_store[p] & ~queue_valid_q[p][j] & queue_below_valid[p][j];
+        insert_shifted[p][j] = grant_store[p] & ~queue_valid_ext[p][j+1] & queue_valid_ext[p][j];
+        if (queue_pop[p]) begin
+          queue_valid_next[p][j] = queue_valid_ext[p][j+1] | insert_shifted[p][j];
+          queue_entry_next[p][j] = insert_shifted[p][j] ? grant_entry[p]
+                                 : queue_entry_q[p][(j == QUEUE_DEPTH - 1) ? j : j + 1];
+        end else begin
+          queue_valid_next[p][j] = queue_valid_q[p][j] | insert_kept[p][j];
+          queue_entry_next[p][j] = insert_kept[p][j] ? grant_entry[p] : queue_entry_q[p][j];
         end
       end
     end

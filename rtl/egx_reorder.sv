@@ -50,6 +50,7 @@ module egx_reorder (
 
   // Message framing
   logic [6:0]   payload_left_q;
+  logic         at_header_q;
   logic         keep_q;
   logic [2:0]   write_loc_q;
   logic [2:0]   write_entry_q;
@@ -91,7 +92,6 @@ module egx_reorder (
   // Header decode and pop
   // ---------------------------------------------------------------------------
 
-  logic         at_header;
   logic [3:0]   flit_type;
   logic         hdr_grant;
   logic         hdr_return;
@@ -103,12 +103,11 @@ module egx_reorder (
   logic         slot_ok;
   logic [2:0]   alloc_loc;
 
-  assign at_header  = (payload_left_q == 7'd0);
   assign flit_type  = r_data[3:0];
-  assign hdr_grant  = at_header & (flit_type == TYPE_GRANT);
-  assign hdr_return = at_header & (flit_type == TYPE_RETURN);
+  assign hdr_grant  = at_header_q & (flit_type == TYPE_GRANT);
+  assign hdr_return = at_header_q & (flit_type == TYPE_RETURN);
   assign hdr_keep   = hdr_return & (r_data[9:4] == cfg_xfer);
-  assign hdr_bad    = at_header & ~hdr_grant & ~hdr_return;
+  assign hdr_bad    = at_header_q & ~hdr_grant & ~hdr_return;
 
   // Free slot
   assign slot_ok = |free_q;
@@ -122,11 +121,14 @@ module egx_reorder (
     end
   end
 
-  // A grant is taken only when the credit unit can register it on the next edge
+  // A grant is taken only when the credit unit can register it on the next
+  // edge. A pending grant can only wait in front of a header, so payload
+  // flits are taken on registered state alone and the header decode stays
+  // off the payload path.
   assign grant_hold  = grant_pending_q & ~grant_ready;
-  assign r_ready     = up & ~grant_hold & (~hdr_grant | grant_ready) & (~hdr_keep | slot_ok);
+  assign r_ready     = up & (~at_header_q | (~grant_hold & (~hdr_grant | grant_ready) & (~hdr_keep | slot_ok)));
   assign pop         = r_valid & r_ready;
-  assign pop_payload = pop & ~at_header;
+  assign pop_payload = r_valid & up & ~at_header_q;
 
   // ---------------------------------------------------------------------------
   // Framing and queue
@@ -144,7 +146,7 @@ module egx_reorder (
   assign head_loc = queue_loc[head_ptr_q];
   assign push     = pop & hdr_keep;
   assign store    = pop_payload & keep_q;
-  assign cancel   = ~up & keep_q & (payload_left_q != 7'd0);
+  assign cancel   = ~up & keep_q & ~at_header_q;
 
   always_comb begin
     free_set   = '0;
@@ -163,6 +165,7 @@ module egx_reorder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       payload_left_q  <= 7'd0;
+      at_header_q     <= 1'b1;
       keep_q          <= 1'b0;
       write_loc_q     <= 3'd0;
       write_entry_q   <= 3'd0;
@@ -178,9 +181,11 @@ module egx_reorder (
       // Message framing
       if (!up) begin
         payload_left_q <= 7'd0;
+        at_header_q    <= 1'b1;
         keep_q         <= 1'b0;
       end else if (pop && hdr_return) begin
         payload_left_q <= 7'd64;
+        at_header_q    <= 1'b0;
         keep_q         <= hdr_keep;
         write_flit_q   <= 6'd0;
         if (hdr_keep) begin
@@ -189,6 +194,7 @@ module egx_reorder (
         end
       end else if (pop_payload) begin
         payload_left_q <= payload_left_q - 7'd1;
+        at_header_q    <= (payload_left_q == 7'd1);
         write_flit_q   <= write_flit_q + 6'd1;
       end
 
@@ -388,7 +394,7 @@ module egx_reorder (
 
   // The plane's clock gate follows this, so it also covers a bank read whose
   // data still has to be registered and the pulse registers that must fall.
-  assign holds_data = (count_q != 4'd0) | grant_pending_q | (|buffer_valid_q) | (payload_left_q != 7'd0)
+  assign holds_data = (count_q != 4'd0) | grant_pending_q | (|buffer_valid_q) | ~at_header_q
                     | read_q | err_rx_framing | cnt_dropped_returns;
 
   always_ff @(posedge clk) begin
@@ -408,5 +414,7 @@ module egx_reorder (
   a_release_valid : assert property (@(posedge clk) disable iff (!rst_n) head_release |-> head_valid);
   a_read_valid    : assert property (@(posedge clk) disable iff (!rst_n) rd_valid |-> head_valid);
   a_buffer_room   : assert property (@(posedge clk) disable iff (!rst_n) store |-> !valid_after[slot_in]);
+  a_header_flag   : assert property (@(posedge clk) disable iff (!rst_n) at_header_q == (payload_left_q == 7'd0));
+  a_payload_grant : assert property (@(posedge clk) disable iff (!rst_n) !at_header_q |-> !grant_pending_q);
 
 endmodule

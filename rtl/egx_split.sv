@@ -414,8 +414,10 @@ module egx_split (
     assign parity_offset = base_q[0] ^ 1'(w);
 
     always_comb begin
+      // Tested in both macros' words before the select, so the zero test does
+      // not wait for the 128-bit data select
       for (int i = 0; i < 8; i++) begin
-        nonzero[i] = s3_data[16*i +: 16] != 16'd0;
+        nonzero[i] = s3_word_q[0] ? (rdata_odd_q[16*i +: 16] != 16'd0) : (rdata_even_q[16*i +: 16] != 16'd0);
       end
       count           = counts_q[peer_q];
       run_end         = 17'(base_q) + 17'(count);

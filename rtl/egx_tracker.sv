@@ -144,7 +144,7 @@ module egx_tracker #(
   logic [3:0]          split_left_q;
   logic [3:0]          credit_left_q;
   logic [ENTRIES-1:0]  read_entry_q;
-  logic [3:0]          finish_pipe_q;
+  logic [6:0]          finish_pipe_q;
   logic [3:0]          split_left_next;
   logic [3:0]          credit_left_next;
   logic                read_last;
@@ -167,7 +167,7 @@ module egx_tracker #(
     end else begin
       trk_split_req  <= alloc_fire;
       trk_credit_req <= alloc_fire;
-      finish_pipe_q  <= {finish_pipe_q[2:0], read_last};
+      finish_pipe_q  <= {finish_pipe_q[5:0], read_last};
       if (alloc_fire) begin
         read_active_q <= 1'b1;
         split_left_q  <= 4'd8;
@@ -175,7 +175,7 @@ module egx_tracker #(
       end else begin
         split_left_q  <= split_left_next;
         credit_left_q <= credit_left_next;
-        if (finish_pipe_q[3]) begin
+        if (finish_pipe_q[6]) begin
           read_active_q <= 1'b0;
         end
       end
@@ -237,11 +237,13 @@ module egx_tracker #(
       no_rows[i] = split_word_q[16*i +: 16] == 16'd0;
       granted[i] = credit_word_q[8*i+7] & (credit_word_q[8*i +: 6] == run_xfer_q);
     end
-    if (split_valid_q) begin
-      word_clear[8*split_index_q +: 8] = no_rows;
-    end
-    if (credit_valid_q) begin
-      word_clear[8*credit_index_q +: 8] = word_clear[8*credit_index_q +: 8] | granted;
+    for (int w = 0; w < 8; w++) begin
+      if (split_valid_q && split_index_q == 3'(w)) begin
+        word_clear[8*w +: 8] = no_rows;
+      end
+      if (credit_valid_q && credit_index_q == 3'(w)) begin
+        word_clear[8*w +: 8] = word_clear[8*w +: 8] | granted;
+      end
     end
   end
 
@@ -263,18 +265,23 @@ module egx_tracker #(
   // Outstanding tags: rows * segments * two halves
   // ---------------------------------------------------------------------------
   // Counts are clamped at 8192 because no transfer holds more slots. Each word
-  // is summed as two registered halves of four counts, the halves go into an
-  // unclamped total, and the clamp is applied with the segment product, so
-  // every stage holds one adder.
+  // is summed as two registered halves of four counts, then as one registered
+  // word sum, which goes into an unclamped total. The total is clamped in a
+  // stage of its own. The
+  // product with the segments (1 to 8) is formed as two registered partial
+  // sums and their sum, so every stage holds one adder.
   function automatic logic [13:0] clamped(input logic [15:0] count);
     return (count[15:13] != 3'd0) ? 14'd8192 : {1'b0, count[12:0]};
   endfunction
 
   logic [1:0][15:0]    quad_sum_q;
+  logic [16:0]         word_sum_q;
   logic [19:0]         total_q;
   logic                total_over;
-  logic [13:0]         rows;
-  logic [3:0]          segments;
+  logic [13:0]         rows_q;
+  logic [3:0]          segments_q;
+  logic [15:0]         product_low_q;
+  logic [16:0]         product_high_q;
   logic [16:0]         product_q;
 
   always_ff @(posedge clk) begin
@@ -289,19 +296,22 @@ module egx_tracker #(
   end
 
   always_ff @(posedge clk) begin
+    word_sum_q <= 17'(quad_sum_q[0]) + 17'(quad_sum_q[1]);
     if (alloc_fire) begin
       total_q <= '0;
     end else begin
-      total_q <= total_q + 20'(quad_sum_q[0]) + 20'(quad_sum_q[1]);
+      total_q <= total_q + 20'(word_sum_q);
     end
   end
 
   assign total_over = (total_q[19:14] != 6'd0) || (total_q[13] && (total_q[12:0] != 13'd0));
-  assign rows       = total_over ? 14'd8192 : total_q[13:0];
-  assign segments   = 4'(run_rseg_m1_q) + 4'd1;
 
   always_ff @(posedge clk) begin
-    product_q <= 17'(rows) * 17'(segments);
+    rows_q         <= total_over ? 14'd8192 : total_q[13:0];
+    segments_q     <= 4'(run_rseg_m1_q) + 4'd1;
+    product_low_q  <= (segments_q[0] ? 16'(rows_q) : 16'd0) + (segments_q[1] ? {1'b0, rows_q, 1'b0} : 16'd0);
+    product_high_q <= (segments_q[2] ? {1'b0, rows_q, 2'b0} : 17'd0) + (segments_q[3] ? {rows_q, 3'b0} : 17'd0);
+    product_q      <= 17'(product_low_q) + product_high_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -312,20 +322,24 @@ module egx_tracker #(
   logic [ENTRIES-1:0]                 reading_q;
   logic [ENTRIES-1:0]                 launched_q;
   logic [ENTRIES-1:0]                 reported_q;
-  logic [ENTRIES-1:0]                 ready_q;
+  logic [ENTRIES-1:0][7:0]            group_empty_q;
+  logic [ENTRIES-1:0]                 alloc_init_q;
+  logic [ENTRIES-1:0]                 ready;
   logic [ENTRIES-1:0]                 drained_q;
   logic [ENTRIES-1:0][5:0]            tag_xfer_q;
   logic [ENTRIES-1:0][5:0]            tag_chunk_q;
   logic [ENTRIES-1:0][63:0]           mask_q;
   logic [ENTRIES-1:0][COUNT_BITS-1:0] count_q;
-  logic [ENTRIES-1:0][3:0]            grant_hit_q;
+  logic [ENTRIES-1:0][3:0][7:0]       grant_hit_q;
   logic [ENTRIES-1:0][2:0]            return_count_q;
-  logic [3:0][63:0]                   grant_bits_q;
+  logic [3:0][7:0]                    grant_bit_q;
 
-  // Grant and return match (edge 3 of the grant path)
+  // Grant and return match (edge 3 of the grant path). A grant hit is kept
+  // per group of eight peers, and the peer within the group is decoded once
+  // for all entries, so each hit drives eight mask bits only.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      grant_bits_q[g] <= 64'd1 << cg_peer[g];
+      grant_bit_q[g] <= 8'd1 << cg_peer[g][2:0];
     end
   end
 
@@ -349,8 +363,9 @@ module egx_tracker #(
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         for (int g = 0; g < 4; g++) begin
-          grant_hit_q[e][g] <= cg_valid[g] & valid_q[e]
-                             & ({tag_xfer_q[e], tag_chunk_q[e]} == {cg_xfer[g], cg_chunk[g]});
+          grant_hit_q[e][g] <= {8{cg_valid[g] & valid_q[e]
+                                  & ({tag_xfer_q[e], tag_chunk_q[e]} == {cg_xfer[g], cg_chunk[g]})}}
+                             & (8'd1 << cg_peer[g][5:3]);
         end
         return_count_q[e] <= 3'(return_hit[e][0]) + 3'(return_hit[e][1])
                            + 3'(return_hit[e][2]) + 3'(return_hit[e][3]);
@@ -358,19 +373,22 @@ module egx_tracker #(
     end
   end
 
-  // Wakeup loop: mask clear and zero test (edge 4)
+  // Wakeup loop: mask clear and group zero test (edge 4). The zero test of
+  // the whole mask is split into registered flags of eight peers, which the
+  // launch select combines.
   logic [ENTRIES-1:0][63:0] mask_clear;
   logic [ENTRIES-1:0][63:0] mask_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       mask_clear[e] = alloc_apply_q[e] ? alloc_clear_q : 64'd0;
-      for (int g = 0; g < 4; g++) begin
-        if (grant_hit_q[e][g]) begin
-          mask_clear[e] = mask_clear[e] | grant_bits_q[g];
+      for (int j = 0; j < 8; j++) begin
+        for (int g = 0; g < 4; g++) begin
+          mask_clear[e][8*j +: 8] = mask_clear[e][8*j +: 8] | ({8{grant_hit_q[e][g][j]}} & grant_bit_q[g]);
         end
       end
       mask_next[e] = mask_q[e] & ~mask_clear[e];
+      ready[e]     = &group_empty_q[e];
     end
   end
 
@@ -396,12 +414,8 @@ module egx_tracker #(
         reading_q[e]   <= 1'b1;
         launched_q[e]  <= 1'b0;
         reported_q[e]  <= 1'b0;
-        mask_q[e]      <= '1;
-        ready_q[e]     <= 1'b0;
       end else begin
-        mask_q[e]  <= mask_next[e];
-        ready_q[e] <= mask_next[e] == 64'd0;
-        if (finish_pipe_q[3] && read_entry_q[e]) begin
+        if (finish_pipe_q[6] && read_entry_q[e]) begin
           reading_q[e] <= 1'b0;
         end
         if (launch_fire && launch_ptr_q[e]) begin
@@ -414,38 +428,91 @@ module egx_tracker #(
     end
   end
 
-  // Outstanding count, saturating at zero. At most four tags arrive in a
-  // cycle, so only the low three bits are subtracted and the upper part
-  // takes its precomputed decrement on a borrow.
-  logic [ENTRIES-1:0][3:0]            count_low_diff;
-  logic [ENTRIES-1:0][COUNT_BITS-4:0] count_upper_less;
-  logic [ENTRIES-1:0]                 count_upper_zero;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      count_low_diff[e]   = {1'b0, count_q[e][2:0]} - {1'b0, return_count_q[e]};
-      count_upper_less[e] = count_q[e][COUNT_BITS-1:3] - 1'b1;
-      count_upper_zero[e] = count_q[e][COUNT_BITS-1:3] == '0;
+  // The mask of a new entry is filled one cycle after its allocation, from a
+  // registered flag, to keep the allocation decision off the wide mask. No
+  // grant or count can reach the entry before its tag match registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_init_q <= '0;
+    end else begin
+      alloc_init_q <= alloc_fire ? alloc_ptr_q : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (finish_pipe_q[3] && read_entry_q[e]) begin
-        count_q[e]   <= {product_q, 1'b0};
-        drained_q[e] <= product_q == 17'd0;
-      end else if (count_upper_zero[e] && (count_low_diff[e][3] || count_low_diff[e][2:0] == 3'd0)) begin
+      if (alloc_init_q[e]) begin
+        mask_q[e]        <= '1;
+        group_empty_q[e] <= '0;
+      end else begin
+        mask_q[e] <= mask_next[e];
+        for (int j = 0; j < 8; j++) begin
+          group_empty_q[e][j] <= mask_next[e][8*j +: 8] == 8'd0;
+        end
+      end
+    end
+  end
+
+  // Outstanding count, saturating at zero. At most four tags arrive in a
+  // cycle, so only the low three bits are subtracted, and a borrow takes the
+  // upper part from registers that hold its decrement and its tests for zero
+  // and one. These are formed from the upper part a cycle late, which is safe
+  // because a borrow leaves at least four in the low bits, so the next cycle
+  // cannot borrow, and no tag reaches an entry in the cycle after its load.
+  logic [ENTRIES-1:0][3:0]            count_low_diff;
+  logic [ENTRIES-1:0][COUNT_BITS-4:0] upper_less_q;
+  logic [ENTRIES-1:0]                 upper_zero_q;
+  logic [ENTRIES-1:0]                 upper_one_q;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      count_low_diff[e] = {1'b0, count_q[e][2:0]} - {1'b0, return_count_q[e]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      upper_less_q[e] <= count_q[e][COUNT_BITS-1:3] - 1'b1;
+      upper_one_q[e]  <= count_q[e][COUNT_BITS-1:3] == 15'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (finish_pipe_q[6] && read_entry_q[e]) begin
+        count_q[e]      <= {product_q, 1'b0};
+        upper_zero_q[e] <= product_q[16:2] == 15'd0;
+        drained_q[e]    <= product_q == 17'd0;
+      end else if (upper_zero_q[e] && (count_low_diff[e][3] || count_low_diff[e][2:0] == 3'd0)) begin
         count_q[e]   <= '0;
         drained_q[e] <= 1'b1;
       end else if (count_low_diff[e][3]) begin
-        count_q[e]   <= {count_upper_less[e], count_low_diff[e][2:0]};
-        drained_q[e] <= 1'b0;
+        count_q[e]      <= {upper_less_q[e], count_low_diff[e][2:0]};
+        upper_zero_q[e] <= upper_one_q[e];
+        drained_q[e]    <= 1'b0;
       end else begin
         count_q[e]   <= {count_q[e][COUNT_BITS-1:3], count_low_diff[e][2:0]};
         drained_q[e] <= 1'b0;
       end
     end
   end
+
+  function automatic logic upper_flags_hold(
+    input logic [ENTRIES-1:0]                 valid,
+    input logic [ENTRIES-1:0]                 reading,
+    input logic [ENTRIES-1:0]                 upper_zero,
+    input logic [ENTRIES-1:0][COUNT_BITS-1:0] count
+  );
+    upper_flags_hold = 1'b1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (valid[e] && !reading[e] && upper_zero[e] != (count[e][COUNT_BITS-1:3] == '0)) begin
+        upper_flags_hold = 1'b0;
+      end
+    end
+  endfunction
+
+  a_upper_zero : assert property (@(posedge clk) disable iff (!rst_n || restart)
+                                  upper_flags_hold(valid_q, reading_q, upper_zero_q, count_q));
 
   // ---------------------------------------------------------------------------
   // Launch (edge 5)
@@ -458,7 +525,7 @@ module egx_tracker #(
     head_ready = 1'b0;
     head_chunk = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      head_ready = head_ready | (launch_ptr_q[e] & valid_q[e] & ~reading_q[e] & ~launched_q[e] & ready_q[e]);
+      head_ready = head_ready | (launch_ptr_q[e] & valid_q[e] & ~reading_q[e] & ~launched_q[e] & ready[e]);
       head_chunk = head_chunk | (tag_chunk_q[e] & {6{launch_ptr_q[e]}});
     end
   end

@@ -45,6 +45,7 @@ module egx_writeback (
 );
 
   localparam int          SKID_DEPTH   = 4;
+  localparam int          SLICES       = 18;
   localparam logic [12:0] PAIR_TIMEOUT = 13'd4096;
 
   // Fields that travel with a read
@@ -281,29 +282,45 @@ module egx_writeback (
   // Skid queue and output register
   // ---------------------------------------------------------------------------
 
-  beat_t        skid_q [SKID_DEPTH];
-  logic [1:0]   skid_wr_q;
-  logic [1:0]   skid_rd_q;
-  logic [2:0]   skid_count_q;
-  logic         out_valid_q;
-  beat_t        out_next;
-  logic [511:0] out_data_q;
-  logic [12:0]  out_row_q;
-  tag_t         out_tag_q;
-  logic         out_load;
-  logic         skid_pop;
-  logic         skid_push;
-  logic         bypass;
+  beat_t                  skid_q [SKID_DEPTH];
+  logic [1:0]             skid_wr_q;
+  logic [1:0]             skid_rd_q;
+  logic [2:0]             skid_count_q;
+  logic                   out_valid_q;
+  logic [511:0]           out_data_q;
+  logic [12:0]            out_row_q;
+  tag_t                   out_tag_q;
+  logic                   take;
+  logic                   queued;
+  logic [2:0]             count_taken;
+  logic [2:0]             count_kept;
+  logic                   avail_taken;
+  logic                   avail_kept;
+  logic [SLICES-1:0]      avail_q;
+  logic [SLICES-1:0]      start_q;
+  logic [SLICES-1:0]      out_enable;
+  logic [SLICES-1:0][1:0] read_select_q;
+  logic [SLICES-1:0]      from_skid_q;
+  beat_t                  skid_head [SLICES];
 
   // Every beat in flight must find a queue entry even if the fabric stops
   assign room = (skid_count_q + {2'b0, rd_valid} + {2'b0, read2_q} + {2'b0, read3_q}) < 3'(SKID_DEPTH);
 
   // The output register loads on the pin ready itself, since a registered ready
-  // would repeat or drop a beat. Only this load and the queue pop see it unregistered.
-  assign out_load  = ~out_valid_q | fab_out_ready;
-  assign skid_pop  = out_load & (skid_count_q != 3'd0);
-  assign bypass    = out_load & (skid_count_q == 3'd0) & read3_q;
-  assign skid_push = read3_q & ~bypass;
+  // would repeat or drop a beat. take is that load: the pin through one gate,
+  // with avail_q (a beat waits in the queue or arrives now) and start_q (the
+  // register is empty and a beat waits). Every state that depends on take is
+  // prepared for both outcomes, and take only selects, so the pin reaches no
+  // adder. The flags and the selects of the next beat are kept one copy per
+  // slice of the output register, to bound the fan-out of each.
+  assign out_enable = start_q | ({SLICES{fab_out_ready}} & avail_q);
+  assign take       = out_enable[0];
+  assign queued     = skid_count_q != 3'd0;
+
+  assign count_taken = queued ? skid_count_q - 3'd1 + 3'(read3_q) : 3'd0;
+  assign count_kept  = skid_count_q + 3'(read3_q);
+  assign avail_taken = read2_q | (skid_count_q > 3'd1) | (skid_count_q == 3'd1 && read3_q);
+  assign avail_kept  = read2_q | queued | read3_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,33 +328,61 @@ module egx_writeback (
       skid_rd_q    <= 2'd0;
       skid_count_q <= 3'd0;
       out_valid_q  <= 1'b0;
+    end else if (take) begin
+      skid_wr_q    <= skid_wr_q + 2'(read3_q && queued);
+      skid_rd_q    <= skid_rd_q + 2'(queued);
+      skid_count_q <= count_taken;
+      out_valid_q  <= 1'b1;
     end else begin
-      if (skid_push) begin
-        skid_wr_q <= skid_wr_q + 2'd1;
-      end
-      if (skid_pop) begin
-        skid_rd_q <= skid_rd_q + 2'd1;
-      end
-      skid_count_q <= skid_count_q + {2'b0, skid_push} - {2'b0, skid_pop};
-      if (out_load) begin
-        out_valid_q <= skid_pop | bypass;
+      skid_wr_q    <= skid_wr_q + 2'(read3_q);
+      skid_count_q <= count_kept;
+      out_valid_q  <= out_valid_q & ~fab_out_ready;
+    end
+  end
+
+  // Each slice's copies follow that slice's own enable
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      if (!rst_n) begin
+        avail_q[k]       <= 1'b0;
+        start_q[k]       <= 1'b0;
+        read_select_q[k] <= 2'd0;
+        from_skid_q[k]   <= 1'b0;
+      end else if (out_enable[k]) begin
+        avail_q[k]       <= avail_taken;
+        start_q[k]       <= 1'b0;
+        read_select_q[k] <= skid_rd_q + 2'(queued);
+        from_skid_q[k]   <= count_taken != 3'd0;
+      end else begin
+        avail_q[k]       <= avail_kept;
+        start_q[k]       <= avail_kept & ~(out_valid_q & ~fab_out_ready);
+        from_skid_q[k]   <= count_kept != 3'd0;
       end
     end
   end
 
+  // Every arriving beat is written at the write pointer, which moves only on
+  // a push. A beat that goes straight to the output register leaves a free
+  // entry behind, so the write needs no term from the pin.
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (read3_q) begin
       skid_q[skid_wr_q] <= arrival;
     end
   end
 
-  assign out_next = skid_pop ? skid_q[skid_rd_q] : arrival;
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      skid_head[k] = skid_q[read_select_q[k]];
+    end
+  end
 
   // Only the data word goes without a reset. The stream fields are known from
   // reset on, although they count only under valid.
   always_ff @(posedge clk) begin
-    if (skid_pop || bypass) begin
-      out_data_q <= out_next.data;
+    for (int k = 0; k < SLICES - 2; k++) begin
+      if (out_enable[k]) begin
+        out_data_q[32*k +: 32] <= from_skid_q[k] ? skid_head[k].data[32*k +: 32] : arrival.data[32*k +: 32];
+      end
     end
   end
 
@@ -345,9 +390,13 @@ module egx_writeback (
     if (!rst_n) begin
       out_row_q <= '0;
       out_tag_q <= '0;
-    end else if (skid_pop || bypass) begin
-      out_row_q <= out_next.row;
-      out_tag_q <= out_next.tag;
+    end else begin
+      if (out_enable[SLICES-2]) begin
+        out_row_q <= from_skid_q[SLICES-2] ? skid_head[SLICES-2].row : arrival.row;
+      end
+      if (out_enable[SLICES-1]) begin
+        out_tag_q <= from_skid_q[SLICES-1] ? skid_head[SLICES-1].tag : arrival.tag;
+      end
     end
   end
 
@@ -409,5 +458,10 @@ module egx_writeback (
 
   a_read_allowed : assert property (@(posedge clk) disable iff (!rst_n) rd_valid |-> &head_valid);
   a_skid_bound   : assert property (@(posedge clk) disable iff (!rst_n) skid_count_q <= 3'(SKID_DEPTH));
+  a_flag_copy    : assert property (@(posedge clk) disable iff (!rst_n)
+                                    avail_q == {SLICES{queued | read3_q}}
+                                    && start_q == {SLICES{~out_valid_q & (queued | read3_q)}});
+  a_select_copy  : assert property (@(posedge clk) disable iff (!rst_n)
+                                    read_select_q == {SLICES{skid_rd_q}} && from_skid_q == {SLICES{queued}});
 
 endmodule
