@@ -270,10 +270,11 @@ module egx_tb;
   int reg_reset_edges      = 0;
   int core_reset_reg_edges = 0;
   bit ack_previous         = 1'b0;
+  bit reg_reset_at_edge    = 1'b0;
 
   always @(posedge link_clk) begin
     link_reset_edges = rst_link_n ? 0 : link_reset_edges + 1;
-    if (started && link_reset_edges >= 2) begin
+    if (started && !test_mode && link_reset_edges >= 2) begin
       if (lnk_tx_valid !== 4'b0000) begin
         fail($sformatf("lnk_tx valid %b while the link domain is in reset", lnk_tx_valid));
       end
@@ -301,6 +302,44 @@ module egx_tb;
       end
     end
     ack_previous = (csr_ack === 1'b1);
+    reg_reset_at_edge = !rst_reg_n;
+  end
+
+  // The reset is asserted asynchronously, so the port registers take their
+  // reset values on the first edge with rst_reg_n low.
+  always @(negedge reg_clk) begin
+    if (started && reg_reset_at_edge && (csr_ack !== 1'b0 || csr_rdata !== '0)) begin
+      fail($sformatf("csr_ack %b, csr_rdata %h after a register clock edge with rst_reg_n low", csr_ack,
+                     csr_rdata));
+    end
+  end
+
+  // A read stream may be ready only for a row whose chunk holds every grant.
+  // Ready may linger for two cycles after the last beat of a segment.
+  int ungranted_ready [2] = '{0, 0};
+
+  always @(negedge core_clk) begin
+    for (int stream = 0; stream < 2; stream++) begin
+      segment_t head;
+      bit       early;
+      early = 1'b0;
+      if (started && !test_mode && fab_in_ready[stream] === 1'b1) begin
+        if (stream == 0 && u_source0.queue.size() != 0) begin
+          head  = u_source0.queue[0];
+          early = 1'b1;
+        end else if (stream == 1 && u_source1.queue.size() != 0) begin
+          head  = u_source1.queue[0];
+          early = 1'b1;
+        end
+        early &= int'(head.xfer) == u_partner.armed_xfer
+              && (u_partner.need_mask[head.chunk] & ~u_partner.grant_mask[head.xfer][head.chunk]) != '0;
+      end
+      ungranted_ready[stream] = early ? ungranted_ready[stream] + 1 : 0;
+      if (ungranted_ready[stream] == 3) begin
+        fail($sformatf("fab_in%0d_ready for chunk %0d slot %0d before peers %h granted", stream, head.chunk,
+                       head.slot, u_partner.need_mask[head.chunk] & ~u_partner.grant_mask[head.xfer][head.chunk]));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -860,12 +899,29 @@ module egx_tb;
     record = value[8 * (peer % 4) +: 8];
   endtask
 
+  // Every grant comes on both planes of a pair, so a recorded grant has its
+  // duplicate bit set by the second copy.
   task automatic expect_credit_record(int chunk, int peer, int xfer, string what);
     logic [7:0] record;
     read_credit_record(chunk, peer, record);
-    if (!record[7] || record[5:0] != 6'(xfer)) begin
-      fail($sformatf("%s: credit record of chunk %0d peer %0d is %h, expected a grant of transfer %0d", what,
-                     chunk, peer, record, xfer));
+    if (record != {2'b11, 6'(xfer)}) begin
+      fail($sformatf("%s: credit record of chunk %0d peer %0d is %h, expected %h (both copies of a grant)", what,
+                     chunk, peer, record, {2'b11, 6'(xfer)}));
+    end
+  endtask
+
+  // Records of peers first_peer..last_peer of one chunk, four to a read
+  task automatic expect_credit_range(int chunk, int first_peer, int last_peer, int xfer, string what);
+    logic [31:0] value;
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'(chunk * 64 + first_peer)});
+    for (int peer = first_peer; peer <= last_peer; peer += 4) begin
+      csr_read_word(REG_TABLE_DATA, value);
+      for (int index = 0; index < 4; index++) begin
+        if (value[8 * index +: 8] != {2'b11, 6'(xfer)}) begin
+          fail($sformatf("%s: credit record of chunk %0d peer %0d is %h, expected %h", what, chunk, peer + index,
+                         value[8 * index +: 8], {2'b11, 6'(xfer)}));
+        end
+      end
     end
   endtask
 
@@ -936,6 +992,130 @@ module egx_tb;
     u_partner.push_message(2 * pair + 1, make_header(TYPE_RETURN, xfer, 6'd1, 6'd2, slot, 3'd0, 1'b1), 1'b1, 0);
   endtask
 
+  // Waits until the read streams hold no row of a chunk below the given one
+  task automatic wait_rows_before(int chunk);
+    for (int cycle = 0; cycle < 200000; cycle++) begin
+      if ((u_source0.queue.size() == 0 || int'(u_source0.queue[0].chunk) >= chunk)
+          && (u_source1.queue.size() == 0 || int'(u_source1.queue[0].chunk) >= chunk)) begin
+        return;
+      end
+      @(negedge core_clk);
+    end
+    fail($sformatf("rows before chunk %0d never taken from the fabric", chunk));
+  endtask
+
+  // Grants chunk by chunk. One peer of each chunk grants last, once every
+  // earlier row has left the fabric and a gap has passed, so a chunk that
+  // launches without that grant shows as a ready read stream. The late run is
+  // drawn, or taken in turn from the chunk's runs.
+  task automatic grant_late_peers(transfer_case tc, int xfer, int gap_cycles, int turn = -1);
+    int runs [$];
+    int late;
+    for (int chunk = 0; chunk < chunk_count; chunk++) begin
+      runs.delete();
+      foreach (tc.run_chunk[run]) begin
+        if (tc.run_chunk[run] == chunk) begin
+          runs.push_back(run);
+        end
+      end
+      if (runs.size() == 0) begin
+        continue;
+      end
+      late = runs[turn < 0 ? draw(0, runs.size() - 1) : turn % runs.size()];
+      foreach (runs[index]) begin
+        if (runs[index] != late) begin
+          grant_run(tc, xfer, runs[index]);
+        end
+      end
+      wait_rows_before(chunk);
+      wait_core_cycles(gap_cycles);
+      grant_run(tc, xfer, late);
+    end
+  endtask
+
+  function automatic int most_runs_per_chunk(transfer_case tc);
+    int runs [64];
+    int most;
+    most = 0;
+    for (int chunk = 0; chunk < chunk_count; chunk++) begin
+      runs[chunk] = 0;
+    end
+    foreach (tc.run_chunk[run]) begin
+      runs[tc.run_chunk[run]]++;
+      most = runs[tc.run_chunk[run]] > most ? runs[tc.run_chunk[run]] : most;
+    end
+    return most;
+  endfunction
+
+  // Capture after traffic. Stream 0 has no data, so fab_in0_ready stays high,
+  // while stream 1 keeps the planes of pair 1 sending.
+  task automatic capture_after_traffic(transfer_case tc, int xfer);
+    bit         streaming;
+    logic [3:0] tx_valid;
+    logic [3:0] rx_credit;
+    configure(tc, xfer);
+    arm(tc, xfer);
+    u_source0.stall_permille = 1000;
+    grant_all(tc, xfer);
+    start_transfer();
+    streaming = 1'b0;
+    for (int cycle = 0; cycle < 40000 && !streaming; cycle++) begin
+      @(negedge link_clk);
+      streaming = fab_in_ready[0] === 1'b1 && lnk_tx_valid[3:2] === 2'b11 && u_partner.tx_segments[2] >= 4;
+    end
+    if (!streaming) begin
+      fail("stream 1 never sent while stream 0 waited for data");
+    end
+
+    // Capture mode; the bench drives nothing on the fabric and link meanwhile
+    u_partner.frozen = 1'b1;
+    u_source0.frozen = 1'b1;
+    u_source1.frozen = 1'b1;
+    u_sink0.frozen   = 1'b1;
+    u_sink1.frozen   = 1'b1;
+    #(0.05 * draw(1, 9));
+    test_mode = 1'b1;
+    wait_link_cycles(12);
+    if (fab_in_ready[0] !== 1'b1) begin
+      fail("fab_in0_ready fell on entry to capture");
+    end
+
+    // Two pulses with the resets high keep the waiting stream ready
+    occ_start = 1'b1;
+    wait_link_cycles(20);
+    if (fab_in_ready[0] !== 1'b1) begin
+      fail("fab_in0_ready fell in capture with rst_core_n high");
+    end
+    occ_start = 1'b0;
+    wait_link_cycles(12);
+    tx_valid  = lnk_tx_valid;
+    rx_credit = lnk_rx_credit;
+    if (tx_valid == '0 && rx_credit == '0) begin
+      fail("no link output left high to show the capture reset");
+    end
+
+    // Resets bypassed in test mode; nothing moves until the next pulses
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    wait_link_cycles(20);
+    if (fab_in_ready[0] !== 1'b1 || lnk_tx_valid !== tx_valid || lnk_rx_credit !== rx_credit) begin
+      fail($sformatf("ports moved in capture without occ_start: ready %b, tx valid %b, rx credit %b", fab_in_ready,
+                     lnk_tx_valid, lnk_rx_credit));
+    end
+    occ_start = 1'b1;
+    wait_link_cycles(20);
+    if (fab_in_ready !== 2'b00 || fab_out_valid !== 2'b00) begin
+      fail($sformatf("capture pulses with rst_core_n low left fab_in ready %b, fab_out valid %b", fab_in_ready,
+                     fab_out_valid));
+    end
+    if (lnk_tx_valid !== 4'b0000 || lnk_rx_credit !== 4'b0000) begin
+      fail($sformatf("capture pulses with rst_link_n low left lnk_tx valid %b (was %b), lnk_rx credit %b (was %b)",
+                     lnk_tx_valid, tx_valid, lnk_rx_credit, rx_credit));
+    end
+    occ_start = 1'b0;
+    note($sformatf("capture: link outputs tx valid %b, rx credit %b before the reset pulses", tx_valid, rx_credit));
+  endtask
+
   // Workload: one sustained transfer with the planes of each pair at the skew
   // bound and the partner at its latency bounds (DR-15)
   task automatic run_workload();
@@ -972,6 +1152,16 @@ module egx_tb;
     $display("FIGURE rx_link_util_pct %0d", rx_pct);
     if (tx_pct < 100 || rx_pct < 100) begin
       fail($sformatf("throughput with 130 cycles of plane skew: transmit %0d%%, receive %0d%%", tx_pct, rx_pct));
+    end
+
+    // Every run of the case is once the last grant that its chunk waits for
+    for (int turn = 0; turn < most_runs_per_chunk(tc); turn++) begin
+      configure(tc, 2 + turn);
+      arm(tc, 2 + turn);
+      start_transfer();
+      grant_late_peers(tc, 2 + turn, 40, turn);
+      wait_done(60.0);
+      check_transfer_end(32'h0, 0, 0);
     end
   endtask
 
@@ -1145,9 +1335,32 @@ module egx_tb;
   // Register reset alone during table reads, while a transfer runs
   logic reg_reset_released;
 
+  // Register clock edges from a raised request to the edge that raises csr_ack
+  task automatic measure_ack_edges(output int edges);
+    logic [31:0] value;
+    int          counted;
+    counted = 0;
+    fork
+      begin
+        wait (csr_req === 1'b1);
+        forever begin
+          @(posedge reg_clk);
+          counted++;
+          @(negedge reg_clk);
+          if (csr_ack === 1'b1) begin
+            break;
+          end
+        end
+      end
+    join_none
+    csr_read_word(REG_ID, value);
+    edges = counted;
+  endtask
+
   task automatic run_reset_reg();
     transfer_case first;
     transfer_case second;
+    int           ack_edges;
     first  = load_case("medium");
     second = load_case("small");
     reset_all();
@@ -1187,6 +1400,34 @@ module egx_tb;
       end
       note($sformatf("register reset %0d cycles into a read: index %0d -> %0d", delay, index, position[12:0]));
     end
+
+    // Reset asserted just before the edge that would raise csr_ack; the
+    // port must stay low from the first edge of the reset on
+    measure_ack_edges(ack_edges);
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] value;
+      bit          acked;
+      int          edges;
+      edges = ack_edges + (round % 3) - 1;
+      reg_reset_released = 1'b0;
+      fork
+        begin
+          wait (csr_req === 1'b1);
+          repeat (edges - 1) @(posedge reg_clk);
+          @(negedge reg_clk);
+          rst_reg_n = 1'b0;
+          repeat (9) @(posedge reg_clk);
+          #1.1 rst_reg_n = 1'b1;
+          reg_reset_released = 1'b1;
+        end
+      join_none
+      csr_access(1'b0, REG_ID, 32'h0, value, acked);
+      wait (reg_reset_released);
+      note($sformatf("register reset before edge %0d of a read (acknowledge on edge %0d): acked %0d", edges,
+                     ack_edges, acked));
+    end
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after register resets at the acknowledge");
+
     expect_register(REG_CONTROL, 32'hF1, 32'hFFFF_FFFF, "CONTROL after register resets");
     wait_done(40.0);
     check_transfer_end(32'h0, 0, 0);
@@ -1335,6 +1576,34 @@ module egx_tb;
     wait_done(40.0);
     check_transfer_end(32'h0, 0, 0);
     expect_credit_clear(sweep_case.run_chunk[40], sweep_case.run_peer[40], "record used by its transfer");
+
+    // Late copies of a grant of the finished transfer and grants of other
+    // transfers, on both pairs, leave no record
+    u_partner.send_grant(0, 6'd11, 6'(sweep_case.run_chunk[40]), 6'(sweep_case.run_peer[40]), 1'b0);
+    u_partner.send_grant(1, 6'd11, 6'(sweep_case.run_chunk[40]), 6'(sweep_case.run_peer[40]), 1'b0);
+    u_partner.send_grant(0, 6'd40, 6'(sweep_case.run_chunk[41]), 6'(sweep_case.run_peer[41]), 1'b0);
+    u_partner.send_grant(1, 6'd40, 6'(sweep_case.run_chunk[42]), 6'(sweep_case.run_peer[42]), 1'b0);
+    wait_link_quiet(50, 20000);
+    expect_credit_clear(sweep_case.run_chunk[40], sweep_case.run_peer[40], "record after late copies of a grant");
+    expect_credit_clear(sweep_case.run_chunk[41], sweep_case.run_peer[41], "record after a dropped grant on pair 0");
+    expect_credit_clear(sweep_case.run_chunk[42], sweep_case.run_peer[42], "record after a dropped grant on pair 1");
+    expect_register(REG_DROPPED_GRANTS, 32'd4, 32'hFFFF_FFFF, "DROPPED_GRANTS after grants of transfer 40");
+
+    // Every chunk waits for its one peer until the rows before it have left
+    configure(sweep_case, 12);
+    arm(sweep_case, 12);
+    start_transfer();
+    grant_late_peers(sweep_case, 12, 40);
+    wait_done(40.0);
+    check_transfer_end(32'h0, 4, 0);
+
+    // A burst of grants of the next transfer for 16 peers on each pair fills
+    // the record write queues; each record ends with both copies
+    for (int peer = 0; peer < 32; peer++) begin
+      u_partner.send_grant(peer / 16, 6'd13, 6'd50, 6'(peer));
+    end
+    wait_link_quiet(50, 20000);
+    expect_credit_range(50, 0, 31, 13, "burst of grants of the next transfer");
   endtask
 
   // Injected faults: fabric framing, foreign transfers, pair mismatch and timeout,
@@ -1468,6 +1737,7 @@ module egx_tb;
   task automatic run_late_enable();
     transfer_case tc;
     logic [11:0]  unmapped [7] = '{12'h00D, 12'h00F, 12'h012, 12'h013, 12'h080, 12'h800, 12'hFFF};
+    int           late_run;
     tc = load_case("small");
     reset_all();
 
@@ -1486,11 +1756,13 @@ module egx_tb;
     expect_register(REG_SEGMENTS_RET, 32'h0, 32'hFFFF_FFFF, "SEGMENTS_RETURNED reset value");
     expect_register(REG_TABLE_INDEX, 32'h0, 32'hFFFF_FFFF, "TABLE_INDEX reset value");
 
-    // A grant two transfers ahead is dropped (model case grant_lead)
+    // A grant two transfers ahead is dropped on either pair (model case grant_lead)
     u_partner.send_grant(0, 6'd2, 6'd0, 6'd1, 1'b0);
+    u_partner.send_grant(1, 6'd2, 6'd0, 6'd6, 1'b0);
     wait_link_quiet(20, 2000);
-    expect_register(REG_DROPPED_GRANTS, 32'd2, 32'hFFFF_FFFF, "DROPPED_GRANTS after a grant two transfers ahead");
-    expect_credit_clear(0, 1, "record of a grant two transfers ahead");
+    expect_register(REG_DROPPED_GRANTS, 32'd4, 32'hFFFF_FFFF, "DROPPED_GRANTS after grants two transfers ahead");
+    expect_credit_clear(0, 1, "record of a grant two transfers ahead on pair 0");
+    expect_credit_clear(0, 6, "record of a grant two transfers ahead on pair 1");
 
     // Start refused while disabled; ERROR bits clear on writing 1 only
     csr_write_word(REG_COMMAND, 32'h1);
@@ -1556,13 +1828,52 @@ module egx_tb;
     expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "credit table after a write");
     expect_register(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'd68}, 32'hFFFF_FFFF, "index after a credit table read");
 
+    // Indexes outside a table complete, read 0 and still step
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd0, 3'd0, 13'd5});
+    expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "split table at an odd index");
+    expect_register(REG_TABLE_INDEX, {14'd0, 2'd0, 3'd0, 13'd7}, 32'hFFFF_FFFF, "index after an odd split read");
+    csr_write_word(REG_TABLE_DATA, 32'hFFFF_FFFF);
+    expect_register(REG_TABLE_INDEX, {14'd0, 2'd0, 3'd0, 13'd9}, 32'hFFFF_FFFF, "index after an odd split write");
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd0, 3'd0, 13'd4});
+    expect_register(REG_TABLE_DATA, tc.split_word(4), 32'hFFFF_FFFF, "split entries 4 and 5 after odd accesses");
+    expect_register(REG_TABLE_DATA, tc.split_word(6), 32'hFFFF_FFFF, "split entries 6 and 7 after odd accesses");
+    expect_register(REG_TABLE_DATA, tc.split_word(8), 32'hFFFF_FFFF, "split entries 8 and 9 after odd accesses");
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd0, 3'd0, 13'd4096});
+    csr_write_word(REG_TABLE_DATA, 32'hFFFF_FFFF);
+    expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "split table past index 4095");
+    expect_register(REG_TABLE_INDEX, {14'd0, 2'd0, 3'd0, 13'd4100}, 32'hFFFF_FFFF, "index after split accesses");
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'd66});
+    expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "credit table at an index not a multiple of 4");
+    expect_register(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'd70}, 32'hFFFF_FFFF, "index after a misaligned read");
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'd4096});
+    expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "credit table past index 4095");
+    expect_register(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'd4100}, 32'hFFFF_FFFF, "index after a credit read");
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd1, 3'd0, 13'd1});
+    expect_register(REG_TABLE_DATA, tc.row_word(0), 32'hFFFF_FFFF, "row map at an odd index");
+    expect_register(REG_TABLE_INDEX, {14'd0, 2'd1, 3'd0, 13'd3}, 32'hFFFF_FFFF, "index after an odd row map read");
+
     // clear_tables clears the credit records too (R2-4)
     configure(tc, 59);
     grant_run(tc, 60, 1);
     wait_link_quiet(50, 20000);
     expect_credit_record(tc.run_chunk[1], tc.run_peer[1], 60, "grant of the next transfer with planes disabled");
+
+    // A read made during the clear waits for it. A grant that arrives during
+    // the clear waits in its FIFO and is recorded afterwards.
+    late_run = tc.run_chunk.size() - 1;
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'((tc.run_chunk[1] * 64 + tc.run_peer[1]) & ~3)});
+    csr_write_word(REG_COMMAND, 32'h4);
+    grant_run(tc, 60, late_run);
+    expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "credit table read during clear_tables");
+    wait_not_clearing();
+    csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd2, 3'd0, 13'd0});
+    expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "credit records of chunk 0 after clear_tables");
+    expect_register(REG_TABLE_DATA, 32'h0, 32'hFFFF_FFFF, "credit records of chunk 0 after clear_tables");
+    wait_link_quiet(50, 20000);
+    expect_credit_record(tc.run_chunk[late_run], tc.run_peer[late_run], 60, "grant that arrived during clear_tables");
     load_tables(tc);
     expect_credit_clear(tc.run_chunk[1], tc.run_peer[1], "record after clear_tables");
+    expect_credit_clear(tc.run_chunk[late_run], tc.run_peer[late_run], "record after a second clear_tables");
     u_partner.forget_grant_order();
 
     // Grants arrive while the block and its planes are disabled
@@ -1579,7 +1890,7 @@ module egx_tb;
     wait_core_cycles(300);
     csr_write_word(REG_CONTROL, 32'h0);
     wait_done(40.0);
-    check_transfer_end(32'h0, 2, 0);
+    check_transfer_end(32'h0, 4, 0);
 
     // Planes enabled; writes refused while busy
     enable_all();
@@ -1600,7 +1911,7 @@ module egx_tb;
     clear_errors();
     expect_register(REG_XFER, {21'd0, 3'(tc.row_segments - 1), 2'd0, 6'd61}, 32'hFFFF_FFFF, "XFER written while busy");
     wait_done(40.0);
-    check_transfer_end(32'h0, 2, 0);
+    check_transfer_end(32'h0, 4, 0);
     csr_write_word(REG_TABLE_INDEX, {14'd0, 2'd0, 3'd0, 13'd0});
     expect_register(REG_TABLE_DATA, tc.split_word(0), 32'hFFFF_FFFF, "split table written while busy");
   endtask
@@ -1665,7 +1976,8 @@ module egx_tb;
     check_transfer_end(32'h0, 0, 0);
   endtask
 
-  // DR-17: 300 rows from one chunk to one peer
+  // DR-17: 300 rows from one chunk to one peer, then capture pulses on the
+  // state that the next transfer leaves
   task automatic run_long_run();
     transfer_case tc;
     tc = load_case("long_run");
@@ -1674,6 +1986,7 @@ module egx_tb;
     load_tables(tc);
     plain_transfer(tc, 5, 60.0);
     check_transfer_end(32'h0, 0, 0);
+    capture_after_traffic(tc, 6);
   endtask
 
   // Random back-pressure, latencies, skew and grant timing
@@ -1702,14 +2015,19 @@ module egx_tb;
       xfer = seed + round;
       configure(tc, xfer);
       arm(tc, xfer);
-      split = draw(0, tc.run_chunk.size());
-      for (int run = 0; run < split; run++) begin
-        grant_run(tc, xfer, run);
-      end
-      start_transfer();
-      for (int run = split; run < tc.run_chunk.size(); run++) begin
-        wait_link_cycles(draw(0, 60));
-        grant_run(tc, xfer, run);
+      if (round == 0) begin
+        split = draw(0, tc.run_chunk.size());
+        for (int run = 0; run < split; run++) begin
+          grant_run(tc, xfer, run);
+        end
+        start_transfer();
+        for (int run = split; run < tc.run_chunk.size(); run++) begin
+          wait_link_cycles(draw(0, 60));
+          grant_run(tc, xfer, run);
+        end
+      end else begin
+        start_transfer();
+        grant_late_peers(tc, xfer, 150);
       end
       wait_done(100.0);
       check_transfer_end(32'h0, 0, 0);

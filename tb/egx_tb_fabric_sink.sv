@@ -22,6 +22,7 @@ module egx_tb_fabric_sink
 
   // Settings
   int          ready_permille = 1000;
+  bit          frozen         = 1'b0;
   int          hold_index     = -1;
   int          hold_beat      = BEATS - 1;
   int          hold_cycles    = 0;
@@ -160,58 +161,64 @@ module egx_tb_fabric_sink
 
   always @(posedge core_clk) begin : stream_cycle
     logic [31:0] draw;
-    reset_edges = rst_core_n ? 0 : reset_edges + 1;
 
-    if (reset_edges >= 2 && valid === 1'b1) begin
-      report("valid high while the core domain is in reset");
-    end
-
-    if (!rst_core_n) begin
-      pending  = 1'b0;
-      position = 0;
-      ready   <= 1'b0;
+    // Test mode
+    if (frozen) begin
+      ready <= 1'b0;
     end else begin
-      if (pending) begin
-        if (valid !== 1'b1) begin
-          report("valid fell before the beat was taken");
-        end else if (data != pending_data || row != pending_row || seg != pending_seg
-                     || beat != pending_beat || last != pending_last) begin
-          report("beat changed before it was taken");
-        end
-      end
-      pending = 1'b0;
-      if (valid === 1'b1) begin
-        if (ready) begin
-          take_beat();
-        end else begin
-          pending      = 1'b1;
-          pending_data = data;
-          pending_row  = row;
-          pending_seg  = seg;
-          pending_beat = beat;
-          pending_last = last;
-        end
+      reset_edges = rst_core_n ? 0 : reset_edges + 1;
+
+      if (reset_edges >= 2 && valid === 1'b1) begin
+        report("valid high while the core domain is in reset");
       end
 
-      // Long hold on one chosen beat
-      if (hold_index >= 0 && !hold_done && taken_index == hold_index && position == hold_beat) begin
-        if (!holding) begin
-          ready <= 1'b0;
-          if (valid === 1'b1) begin
-            holding   = 1'b1;
-            hold_left = hold_cycles;
-          end
-        end else if (hold_left > 1) begin
-          hold_left--;
-          ready <= 1'b0;
-        end else begin
-          holding   = 1'b0;
-          hold_done = 1'b1;
-          ready    <= 1'b1;
-        end
+      if (!rst_core_n) begin
+        pending  = 1'b0;
+        position = 0;
+        ready   <= 1'b0;
       end else begin
-        draw = next_random(random_state);
-        ready <= (ready_permille >= 1000) || int'(draw % 1000) < ready_permille;
+        if (pending) begin
+          if (valid !== 1'b1) begin
+            report("valid fell before the beat was taken");
+          end else if (data != pending_data || row != pending_row || seg != pending_seg
+                       || beat != pending_beat || last != pending_last) begin
+            report("beat changed before it was taken");
+          end
+        end
+        pending = 1'b0;
+        if (valid === 1'b1) begin
+          if (ready) begin
+            take_beat();
+          end else begin
+            pending      = 1'b1;
+            pending_data = data;
+            pending_row  = row;
+            pending_seg  = seg;
+            pending_beat = beat;
+            pending_last = last;
+          end
+        end
+
+        // Long hold on one chosen beat
+        if (hold_index >= 0 && !hold_done && taken_index == hold_index && position == hold_beat) begin
+          if (!holding) begin
+            ready <= 1'b0;
+            if (valid === 1'b1) begin
+              holding   = 1'b1;
+              hold_left = hold_cycles;
+            end
+          end else if (hold_left > 1) begin
+            hold_left--;
+            ready <= 1'b0;
+          end else begin
+            holding   = 1'b0;
+            hold_done = 1'b1;
+            ready    <= 1'b1;
+          end
+        end else begin
+          draw = next_random(random_state);
+          ready <= (ready_permille >= 1000) || int'(draw % 1000) < ready_permille;
+        end
       end
     end
   end

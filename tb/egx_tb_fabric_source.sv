@@ -19,6 +19,7 @@ module egx_tb_fabric_source
 
   // Settings
   int          stall_permille = 0;
+  bit          frozen         = 1'b0;
   logic [31:0] random_state   = 32'h0BAD_F00D;
 
   // State
@@ -77,52 +78,58 @@ module egx_tb_fabric_source
   always @(posedge core_clk) begin : stream_cycle
     logic [31:0] draw;
     bit          offer;
-    reset_edges = rst_core_n ? 0 : reset_edges + 1;
 
-    // The block raises ready only with a descriptor, never in reset
-    if (reset_edges >= 2 && ready === 1'b1) begin
-      report("ready high while the core domain is in reset");
-    end
-    // Ready for three cycles with nothing left to send means a descriptor too many
-    empty_ready = (ready === 1'b1 && queue.size() == 0 && rst_core_n) ? empty_ready + 1 : 0;
-    if (empty_ready == 3) begin
-      report("ready high with no row left in the transfer");
-    end
-
-    if (!rst_core_n) begin
+    // Test mode
+    if (frozen) begin
       valid <= 1'b0;
-      beat = 0;
-    end else if (restart) begin
-      restart = 1'b0;
-      valid  <= 1'b0;
-      if (valid && ready === 1'b1) begin
-        report("a beat was taken in the cycle in which the stream restarted");
-      end
     end else begin
-      if (valid && ready === 1'b1) begin
-        beat++;
-        if (beat == BEATS) begin
-          beat = 0;
-          if (queue.size() != 0) begin
-            void'(queue.pop_front());
-          end
-        end
-        offer = 1'b1;
-      end else begin
-        offer = !valid;
+      reset_edges = rst_core_n ? 0 : reset_edges + 1;
+
+      // The block raises ready only with a descriptor, never in reset
+      if (reset_edges >= 2 && ready === 1'b1) begin
+        report("ready high while the core domain is in reset");
+      end
+      // Ready for three cycles with nothing left to send means a descriptor too many
+      empty_ready = (ready === 1'b1 && queue.size() == 0 && rst_core_n) ? empty_ready + 1 : 0;
+      if (empty_ready == 3) begin
+        report("ready high with no row left in the transfer");
       end
 
-      // A raised valid stays up with the same beat until it is taken
-      if (offer) begin
-        draw = next_random(random_state);
-        if (queue.size() != 0 && !(stall_permille > 0 && int'(draw % 1000) < stall_permille)) begin
-          valid <= 1'b1;
-          data  <= beat_data();
-          last  <= beat_last();
+      if (!rst_core_n) begin
+        valid <= 1'b0;
+        beat = 0;
+      end else if (restart) begin
+        restart = 1'b0;
+        valid  <= 1'b0;
+        if (valid && ready === 1'b1) begin
+          report("a beat was taken in the cycle in which the stream restarted");
+        end
+      end else begin
+        if (valid && ready === 1'b1) begin
+          beat++;
+          if (beat == BEATS) begin
+            beat = 0;
+            if (queue.size() != 0) begin
+              void'(queue.pop_front());
+            end
+          end
+          offer = 1'b1;
         end else begin
-          valid <= 1'b0;
-          data  <= '0;
-          last  <= 1'b0;
+          offer = !valid;
+        end
+
+        // A raised valid stays up with the same beat until it is taken
+        if (offer) begin
+          draw = next_random(random_state);
+          if (queue.size() != 0 && !(stall_permille > 0 && int'(draw % 1000) < stall_permille)) begin
+            valid <= 1'b1;
+            data  <= beat_data();
+            last  <= beat_last();
+          end else begin
+            valid <= 1'b0;
+            data  <= '0;
+            last  <= 1'b0;
+          end
         end
       end
     end

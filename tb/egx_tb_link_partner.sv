@@ -40,6 +40,9 @@ module egx_tb_link_partner
   logic        core_down             = 1'b0;
   longint      core_down_cycle       = -1000;
 
+  // Set in test mode, when the link ports carry no protocol
+  bit          frozen                = 1'b0;
+
   // Transfer whose launches are checked against the grants sent
   int          armed_xfer            = -1;
   logic [63:0] need_mask [64];
@@ -410,7 +413,11 @@ module egx_tb_link_partner
     longint     due;
 
     cycle++;
-    if (!rst_link_n) begin
+    if (frozen) begin
+      tx_credit <= '0;
+      rx_valid  <= '0;
+      rx_data   <= '0;
+    end else if (!rst_link_n) begin
       reset_link_state();
       tx_credit <= '0;
       rx_valid  <= '0;
