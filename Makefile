@@ -13,7 +13,7 @@ include checks/checks.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/egx.toml
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # -----------------------------------------------------------------------------
 # Sign-off groups that CI runs
@@ -22,7 +22,7 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 all: flow-place flow-picture
 
-# The bench, and mutants once the bench passes, on the RTL alone
+# Bench, mutants and coverage on the RTL alone
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
