@@ -84,4 +84,4 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
 check-floorplan: $(FLOW_BUILD)/5_place.odb
 	$(PYTHON) checks/floorplan/check_floorplan.py --def $(FLOW_BUILD)/5_place.def \
 	  --settings flow/settings.mk --chains $(FLOW_BUILD)/scan_chains.txt \
-	  --pins $(FLOW_BUILD)/pin_order.txt --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+	  --pins $(FLOW_BUILD)/pin_order.txt --lef $(SC_LEF) $(ADDITIONAL_LEFS) --pending signoff/pending

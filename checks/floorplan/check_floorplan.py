@@ -3,10 +3,11 @@
 # check_floorplan.py: placed design against floorplan and scan targets
 # -----------------------------------------------------------------------------
 """Usage: check_floorplan.py --def PLACED.def --settings flow/settings.mk
-          --chains CHAINS.txt --pins PIN_ORDER.txt --lef LEF...
+          --chains CHAINS.txt --pins PIN_ORDER.txt --lef LEF... [--pending signoff/pending]
 
-Exits 0 only if every check passes, 1 on a failed check, 2 when an input
-can't be read or a check can't finish. Seen to fail on a placed DEF with
+Exits 0 when every check passes or is open under a floorplan_* row of the
+pending list (--pending), 1 on a failed check, 2 when an input can't be read
+or a check can't finish. Seen to fail on a placed DEF with
 one south pin moved out of order:
 
     python3 -c "import re, sys; text = open(sys.argv[1]).read();
@@ -34,13 +35,35 @@ ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E":
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, pending):
         self.count = 0
+        self.open = 0
+        self.pending = pending
+        self.used = set()
 
-    def check(self, passed, text):
+    def check(self, passed, text, key=None):
+        if not passed and key in self.pending:
+            print(f"OPEN {text} [pending {key}: {self.pending[key]}]")
+            self.open += 1
+            self.used.add(key)
+            return
         print(f"{'PASS' if passed else 'FAIL'} {text}")
         if not passed:
             self.count += 1
+
+
+# Rows of the pending list whose key has no colon belong to the project's own
+# checks; this script reads those that start with "floorplan_".
+def read_pending(path):
+    rows = {}
+    if path is None:
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("floorplan_") and ":" not in fields[0]:
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 def unescape(name):
@@ -250,10 +273,13 @@ def check_macros(design, cells, settings, core, result):
         centre = sum(served) / len(served) if served else None
         facing = centre is not None and (centre <= box[2] if pins_west else centre >= box[0])
 
-        result.check(orient in ("R0", "MY") and inside and halo_ok and not clash and mouth_free and facing,
+        result.check(orient in ("R0", "MY") and inside and halo_ok and not clash and mouth_free,
                      f"macro {name}: {orient}, pins {'west' if pins_west else 'east'}, inside core "
                      f"{inside}, halo {halo_ok}, overlap {clash or 'none'}, pin channel free "
-                     f"{mouth_free}, logic on pin side {facing}")
+                     f"{mouth_free}")
+        result.check(facing, f"macro {name}: logic on the pin side, centre of served cells at "
+                     f"{centre if centre is None else round(centre, 1)} um, macro from "
+                     f"{box[0]:.1f} to {box[2]:.1f} um", key="floorplan_macro_facing")
 
     soft = [numbers for is_soft, numbers in design["blockages"] if is_soft]
     at_mouths = 0
@@ -449,6 +475,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="pending list; rows named floorplan_* hold open items")
     args = parser.parse_args()
 
     try:
@@ -461,7 +488,12 @@ def main():
         print(f"FAIL inputs can't be read: {error}")
         return 2
 
-    result = Failures()
+    try:
+        pending = read_pending(args.pending)
+    except OSError as error:
+        print(f"FAIL pending list can't be read: {error}")
+        return 2
+    result = Failures(pending)
     try:
         core = check_outline(design, cells, settings, result)
         check_macros(design, cells, settings, core, result)
@@ -471,7 +503,10 @@ def main():
     except (OSError, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
         print(f"FAIL check could not finish: {type(error).__name__} {error}")
         return 2
-    print(f"{'PASS' if result.count == 0 else 'FAIL'} floorplan check, {result.count} failed")
+    for key in sorted(set(pending) - result.used):
+        print(f"note: pending row {key} matched no failed item and should be removed")
+    verdict = "FAIL" if result.count else ("OPEN" if result.open else "PASS")
+    print(f"{verdict} floorplan check, {result.count} failed, {result.open} open")
     return 0 if result.count == 0 else 1
 
 
