@@ -13,6 +13,10 @@ SIM_NETLIST_OPTIONS := -nospecify --threads 3
 VERILATE := poppy verilate
 EQUIV    := eqcheck
 
+# Tree builder's own bounds on skew and slew, and no inverters in the tree.
+# Without a skew bound it spends skew on timing.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -no_inverters
+
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
