@@ -85,3 +85,105 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 	$(PYTHON) checks/floorplan/check_floorplan.py --def $(FLOW_BUILD)/5_place.def \
 	  --settings flow/settings.mk --chains $(FLOW_BUILD)/scan_chains.txt \
 	  --pins $(FLOW_BUILD)/pin_order.txt --lef $(SC_LEF) $(ADDITIONAL_LEFS) --pending signoff/pending
+
+# -----------------------------------------------------------------------------
+# Stages after placement
+# -----------------------------------------------------------------------------
+LATE_COMMON  = $(COMMON) flow/corners.tcl $(SDC_FILE) $(wildcard constraints/*.tcl)
+CTS_INPUTS   = $(LATE_COMMON) $(FLOW_BUILD)/5_place.odb flow/cts.tcl tools/tools.mk
+
+.PHONY: flow-cts
+
+flow-cts: $(FLOW_BUILD)/6_cts.odb
+
+$(FLOW_BUILD)/6_cts.stamp: $(FLOW_BUILD)/5_place.odb FORCE
+	@$(STAMP) $@ $(CTS_INPUTS)
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.stamp
+	$(call RUN_STAGE,6_cts,cts.tcl)
+
+GRT_INPUTS   = $(LATE_COMMON) $(FLOW_BUILD)/6_cts.odb flow/global_route.tcl
+
+.PHONY: flow-global-route
+
+flow-global-route: $(FLOW_BUILD)/7_global_route.odb
+
+$(FLOW_BUILD)/7_global_route.stamp: $(FLOW_BUILD)/6_cts.odb FORCE
+	@$(STAMP) $@ $(GRT_INPUTS)
+
+$(FLOW_BUILD)/7_global_route.odb: $(FLOW_BUILD)/7_global_route.stamp
+	$(call RUN_STAGE,7_global_route,global_route.tcl)
+
+ROUTE_INPUTS  = $(LATE_COMMON) $(FLOW_BUILD)/7_global_route.odb flow/route.tcl
+FINISH_INPUTS = $(LATE_COMMON) $(FLOW_BUILD)/8_route.odb flow/finish.tcl
+
+GDS_MERGE    ?= klayout
+
+.PHONY: flow-route flow-final flow-gds flow-final-picture
+
+flow-route:         $(FLOW_BUILD)/8_route.odb
+flow-final:         $(FLOW_BUILD)/final.odb
+flow-gds:           $(FLOW_BUILD)/final.gds
+flow-final-picture: $(FLOW_BUILD)/final.png
+
+$(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_global_route.odb FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.stamp
+	$(call RUN_STAGE,8_route,route.tcl)
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/8_route.odb FORCE
+	@$(STAMP) $@ $(FINISH_INPUTS)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
+	$(call RUN_STAGE,final,finish.tcl)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
+	$(GDS_MERGE) -zz -r flow/gds.py -rd def=$(FLOW_BUILD)/final.def -rd gds=$@ \
+	  -rd tech=$(KLAYOUT_TECH_FILE) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd layouts="$(GDS_FILES)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(FLOW_BUILD)/logs/final_gds.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/final_gds.log
+
+# -----------------------------------------------------------------------------
+# Clock insertion and skew at the port registers
+# -----------------------------------------------------------------------------
+CLOCK_STAGE  ?= final
+CLOCK_LIMITS ?=
+
+.PHONY: check-clock
+
+check-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	$(PYTHON) checks/clock/check_clock.py --def $(FLOW_BUILD)/$(CLOCK_STAGE).def --sdc $(SDC_FILE) \
+	  $(if $(filter final,$(CLOCK_STAGE)),--spef $(FLOW_BUILD)/final.spef) $(CLOCK_LIMITS)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+HANDOFF_DIR ?= $(BUILD)/handoff
+MODES        = func shift capture
+
+.PHONY: handoff
+
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/lef_order.py
+	@mkdir -p $(HANDOFF_DIR)/sdc $(FLOW_BUILD)/logs
+	$(foreach corner,$(CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
+	  -log $(FLOW_BUILD)/logs/handoff_$(corner).log flow/handoff.tcl &&) true
+	$(PYTHON) flow/lef_order.py $(FLOW_BUILD)/final.abstract.lef $(FLOW_BUILD)/pin_order.txt \
+	  $(HANDOFF_DIR)/egx.lef core_clk link_clk reg_clk scan_clk
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/egx.gds
+	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/egx.v
+	@# The kit has one set of extraction rules, so the corners share one SPEF
+	$(foreach corner,$(CORNERS),cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/egx_$(corner).spef &&) true
+	cp $(foreach mode,$(MODES),constraints/egx_$(mode).sdc) $(wildcard constraints/*.tcl) $(HANDOFF_DIR)/sdc/
+	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+
+# -----------------------------------------------------------------------------
+# Gate of the routed flow
+# -----------------------------------------------------------------------------
+ROUTED_ARGS ?=
+
+.PHONY: check-routed
+
+check-routed: $(FLOW_BUILD)/final.odb
+	$(PYTHON) checks/routed/check_routed.py --flow-build $(FLOW_BUILD) $(ROUTED_ARGS)

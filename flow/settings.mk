@@ -85,3 +85,56 @@ export PLACE_DENSITY      = 0.66
 export PLACE_SEED         = 2
 export PICTURE_WIDTH      = 1200
 export PICTURE_RESOLUTION = 0.12
+
+# -----------------------------------------------------------------------------
+# Corners after placement
+# -----------------------------------------------------------------------------
+# SS sets the units and repairs setup, FF repairs hold. The macro views are
+# typical only and serve both corners. The kit ships SIMPLE_RVT's FF view twice
+# under two dates, so only one copy is read.
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(LIB_FILES)
+export FAST_LIB_FILES     = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+                            $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export RCX_RULES          = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER    = BUFx24_ASAP7_75t_SL
+export CTS_WIRE_LAYER     = M7
+export CTS_CLOCK_LAYERS   = M6-M7
+# Bounds in ps. The skew bound leaves 20 ps of the 60 ps at the port
+# registers to routing, and the tool include passes both to the tree builder.
+export CTS_MAX_SKEW       = 40
+export CTS_MAX_SLEW       = 60
+export CTS_LATENCY_BUFFER = BUFx4_ASAP7_75t_SL
+export LATENCY_STEP       = 10
+export LATENCY_MAX_CELLS  = 40
+export MACRO_CLOCK_PINS   = clk wclk rclk
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
+export SETUP_MARGIN       = 5
+export HOLD_MARGIN        = 10
+# Every macro input needs about 50 ps of hold, so hold cells may add 40 %
+export HOLD_BUFFER_PCT    = 40
+export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+export ROUTE_ITERATIONS   = 64
+# Each threshold voltage has its own implant layer, so fillers of all three
+# are offered.
+FILL_MASTERS              = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS         = $(foreach vt,R L SL,$(foreach cell,$(FILL_MASTERS),$(cell)_ASAP7_75t_$(vt)))
+export PHYSICAL_CELLS     = TAPCELL_ASAP7_75t_R $(FILL_CELLS)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The kit has no layouts of its SRAM and register file abstracts, which stay
+# empty cells in the GDS.
+export KLAYOUT_TECH_FILE  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES          = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY    = ^fake
