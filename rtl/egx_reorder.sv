@@ -55,6 +55,8 @@ module egx_reorder (
   logic [2:0]   write_loc_q;
   logic [2:0]   write_entry_q;
   logic [5:0]   write_flit_q;
+  logic         write_last_q;
+  logic [5:0]   xfer_q;
 
   // Grant register
   logic         grant_pending_q;
@@ -84,7 +86,7 @@ module egx_reorder (
   // Read pipeline
   logic         read_q;
   logic         read_bank_q;
-  logic         data_sel_q;
+  logic [7:0]   data_sel_q;
   logic [1:0][255:0] bank_rdata;
   logic [1:0][255:0] bank_data_q;
 
@@ -106,8 +108,18 @@ module egx_reorder (
   assign flit_type  = r_data[3:0];
   assign hdr_grant  = at_header_q & (flit_type == TYPE_GRANT);
   assign hdr_return = at_header_q & (flit_type == TYPE_RETURN);
-  assign hdr_keep   = hdr_return & (r_data[9:4] == cfg_xfer);
+  assign hdr_keep   = hdr_return & (r_data[9:4] == xfer_q);
   assign hdr_bad    = at_header_q & ~hdr_grant & ~hdr_return;
+
+  // The transfer number is static while a transfer runs, so a local copy one
+  // cycle late keeps the register file's long wire out of the header compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xfer_q <= 6'd0;
+    end else begin
+      xfer_q <= cfg_xfer;
+    end
+  end
 
   // Free slot
   assign slot_ok = |free_q;
@@ -170,6 +182,7 @@ module egx_reorder (
       write_loc_q     <= 3'd0;
       write_entry_q   <= 3'd0;
       write_flit_q    <= 6'd0;
+      write_last_q    <= 1'b0;
       grant_pending_q <= 1'b0;
       head_ptr_q      <= 3'd0;
       tail_ptr_q      <= 3'd0;
@@ -187,7 +200,6 @@ module egx_reorder (
         payload_left_q <= 7'd64;
         at_header_q    <= 1'b0;
         keep_q         <= hdr_keep;
-        write_flit_q   <= 6'd0;
         if (hdr_keep) begin
           write_loc_q   <= alloc_loc;
           write_entry_q <= tail_ptr_q;
@@ -195,7 +207,15 @@ module egx_reorder (
       end else if (pop_payload) begin
         payload_left_q <= payload_left_q - 7'd1;
         at_header_q    <= (payload_left_q == 7'd1);
-        write_flit_q   <= write_flit_q + 6'd1;
+      end
+
+      // Flit number, cleared in every header cycle so the header decode stays off it
+      if (at_header_q) begin
+        write_flit_q <= 6'd0;
+        write_last_q <= 1'b0;
+      end else if (pop_payload) begin
+        write_flit_q <= write_flit_q + 6'd1;
+        write_last_q <= (write_flit_q == 6'd62);
       end
 
       // Grant hand-off
@@ -295,7 +315,7 @@ module egx_reorder (
       buffer_valid_q <= valid_after;
       if (store) begin
         buffer_valid_q[slot_in] <= 1'b1;
-        buffer_last_q[slot_in]  <= (write_flit_q == 6'd63);
+        buffer_last_q[slot_in]  <= write_last_q;
       end
       if (write && buffer_last_q[pick] && !complete) begin
         buffer_last_q[other] <= 1'b1;
@@ -361,11 +381,11 @@ module egx_reorder (
     );
   end
 
-  // Read data
+  // Read data, with one bank select copy per 32-bit slice
   always_ff @(posedge clk) begin
     bank_data_q <= bank_rdata;
     if (read_q) begin
-      data_sel_q <= read_bank_q;
+      data_sel_q <= {8{read_bank_q}};
     end
   end
 
@@ -379,7 +399,9 @@ module egx_reorder (
     end
   end
 
-  assign rd_data = data_sel_q ? bank_data_q[1] : bank_data_q[0];
+  for (genvar k = 0; k < 8; k++) begin : g_read_slice
+    assign rd_data[32*k +: 32] = data_sel_q[k] ? bank_data_q[1][32*k +: 32] : bank_data_q[0][32*k +: 32];
+  end
 
   // ---------------------------------------------------------------------------
   // Head and status

@@ -27,11 +27,12 @@ module egx_rowmap (
 
   localparam logic [1:0] TABLE_ROWMAP = 2'd1;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     TBL_IDLE,
     TBL_READ,
     TBL_WAIT,
-    TBL_USE
+    TBL_USE,
+    TBL_REPLY
   } tbl_state_t;
 
   // Macro m holds slots with slot[0] = m[1] and slot[12] = m[0]
@@ -50,7 +51,7 @@ module egx_rowmap (
   logic         tbl_valid_d_q;
   logic         tbl_start;
   logic         tbl_write_q;
-  logic [12:1]  tbl_index_q;
+  logic [12:4]  tbl_index_q;
   logic [31:0]  tbl_wdata_q;
   logic         lookup_any;
   logic         tbl_read_issue;
@@ -71,22 +72,21 @@ module egx_rowmap (
   // Macro ports
   // ---------------------------------------------------------------------------
 
-  logic [2:0]   tbl_entry;
+  logic [3:0][7:0]   write_pick_q;
   logic [3:0][127:0] word_modified;
-
-  assign tbl_entry = tbl_index_q[3:1];
 
   // Entries go in pairs, so index bit 0 is always zero
   logic unused_index_bit;
   assign unused_index_bit = tbl_index[0];
 
   // Entry writes take constant positions, because simulators differ on a
-  // part-select at a variable offset, which some readers lower to one.
+  // part-select at a variable offset, which some readers lower to one. Each
+  // macro has its own one-hot copy of the entry to bound the select fan-out.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       word_modified[m] = word_q[m];
       for (int i = 0; i < 8; i++) begin
-        if (tbl_entry == 3'(i)) begin
+        if (write_pick_q[m][i]) begin
           word_modified[m][16*i +: 16] = (m >= 2) ? tbl_wdata_q[31:16] : tbl_wdata_q[15:0];
         end
       end
@@ -166,17 +166,37 @@ module egx_rowmap (
   // Register port sequence
   // ---------------------------------------------------------------------------
 
-  logic [15:0]  entry_even;
-  logic [15:0]  entry_odd;
+  logic [15:0]  read_pick_q;
+  logic [31:0]  read_pair;
+  logic [31:0]  read_pair_q;
 
-  assign entry_even = tbl_index_q[12] ? word_q[1][16 * tbl_entry +: 16] : word_q[0][16 * tbl_entry +: 16];
-  assign entry_odd  = tbl_index_q[12] ? word_q[3][16 * tbl_entry +: 16] : word_q[2][16 * tbl_entry +: 16];
+  // The entry select is decoded once at the start into one-hot registers apart
+  // from tbl_index_q, which also drives the macro addresses.
+  always_comb begin
+    read_pair = '0;
+    for (int u = 0; u < 2; u++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (read_pick_q[8 * u + i]) begin
+          read_pair = read_pair | {word_q[2 + u][16 * i +: 16], word_q[u][16 * i +: 16]};
+        end
+      end
+    end
+  end
 
+  // The request is sampled in every idle cycle rather than on tbl_start, to
+  // keep the register file's long wires out of the load enable.
   always_ff @(posedge clk) begin
-    if (tbl_start) begin
+    if (tbl_state_q == TBL_IDLE) begin
       tbl_write_q <= tbl_write;
-      tbl_index_q <= tbl_index[12:1];
+      tbl_index_q <= tbl_index[12:4];
       tbl_wdata_q <= tbl_wdata;
+      read_pick_q <= 16'd1 << {tbl_index[12], tbl_index[3:1]};
+      for (int m = 0; m < 4; m++) begin
+        write_pick_q[m] <= 8'd1 << tbl_index[3:1];
+      end
+    end
+    if (tbl_state_q == TBL_USE) begin
+      read_pair_q <= read_pair;
     end
   end
 
@@ -210,15 +230,18 @@ module egx_rowmap (
         TBL_USE: begin
           // A lookup in the write cycle may replace the read words, so the access starts again
           if (!tbl_write_q) begin
-            tbl_done    <= 1'b1;
-            tbl_rdata   <= {entry_odd, entry_even};
-            tbl_state_q <= TBL_IDLE;
+            tbl_state_q <= TBL_REPLY;
           end else if (tbl_write_issue) begin
             tbl_done    <= 1'b1;
             tbl_state_q <= TBL_IDLE;
           end else begin
             tbl_state_q <= TBL_READ;
           end
+        end
+        TBL_REPLY: begin
+          tbl_done    <= 1'b1;
+          tbl_rdata   <= read_pair_q;
+          tbl_state_q <= TBL_IDLE;
         end
         default: begin
           tbl_state_q <= TBL_IDLE;
