@@ -544,22 +544,25 @@ to the output register.
 
 The die is a rectangle of about 2.7:1 with its long edge south, sized for 60 %
 utilization at the start, with the macros counted in the utilized area. The
-cell area below is the plan's estimate of 15,000 um2 after scan, and the outline
-is derived again from the first synthesis.
+plan estimated 15,000 um2 of cells after scan. The floorplan script derives the
+outline again from each synthesized netlist, adding the area that the scan flop
+swap will take, and the table below gives the derivation for the first
+synthesis at 24 tracker entries (run place-24).
 
 ================================ ============================= ==============
 Quantity                         Derivation                    Value
 ================================ ============================= ==============
 Macro area                       section 5.1                   39,666 um2
-Cell area                        plan's estimate               15,000 um2
-Core area                        (39,666 + 15,000) / 0.60      91,110 um2
-Core height                      sqrt(91,110 / 2.7)            about 184 um
-Core width                       2.7 x 184                     about 496 um
-Die                              core + 2 um on each side      about 500 x 188 um
+Cell area                        synthesis, 86,634 cells       13,775 um2
+Scan swap                        flops to scan flops           1,932 um2
+Core area                        (39,666 + 15,707) / 0.60      92,288 um2
+Core height                      sqrt(92,288 / 2.7)            about 185 um
+Core width                       2.7 x 185                     about 499 um
+Core as placed                   snapped to rows and sites     499.4 x 184.7 um
 ================================ ============================= ==============
 
 The floorplan script snaps the core to the placement rows (0.27 um) and sites
-(0.054 um).
+(0.054 um). Later netlists move the outline by a few um with their cell area.
 
 10.2 Bands and columns
 ----------------------
