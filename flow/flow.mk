@@ -40,7 +40,7 @@ flow-place:     $(FLOW_BUILD)/5_place.odb
 flow-picture:   $(FLOW_BUILD)/5_place.png
 
 # Stamps are rewritten only when their inputs' content changes
-$(FLOW_BUILD)/1_floorplan.stamp: FORCE
+$(FLOW_BUILD)/1_floorplan.stamp: $(NETLIST) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
 
 $(FLOW_BUILD)/2_pins.stamp: $(FLOW_BUILD)/1_floorplan.odb FORCE

@@ -16,6 +16,9 @@ import sys
 import pin_order
 
 SITE_X = 0.054
+# Abutting macro obstructions break metal spacing, so neighbouring north-row
+# groups are kept apart by a small gap (um)
+GROUP_GAP = 2 * SITE_X
 
 # Macro pins land on M4 tracks only when the macro's y is on the 48 nm track
 # grid, so a 28 um register file is stacked on 28.08 um (585 tracks)
@@ -117,6 +120,7 @@ def main():
     macro_width = 0.0
     for kind, west, east in groups:
         macro_width += (span(west[0]) if kind == "stack" else sum(span(m) for m in west + east))
+    macro_width += GROUP_GAP * (len(groups) - 1)
     channel = snap_down((width - macro_width) / len(groups), SITE_X)
     channel_min = float(os.environ["CHANNEL_MIN"])
     if channel < channel_min:
@@ -128,17 +132,20 @@ def main():
     for kind, west, east in groups:
         if kind == "stack":
             plan.place(west[0], cursor, north + row_height - west[0][3], "MY")
-            plan.place(west[1], cursor, north, "MY")
+            west_x, _ = plan.place(west[1], cursor, north, "MY")
         else:
-            plan.place(west[0], cursor, north, "MY")
+            west_x, _ = plan.place(west[0], cursor, north, "MY")
         cursor += span(west[0])
-        plan.blockage(cursor, north, cursor + channel, north + plan.mouth)
+
+        # Mouth blockage from the macro's own edge, not the site-rounded span
+        plan.blockage(west_x + west[0][2], north, cursor + channel, north + plan.mouth)
         if (kind, west, east) in reorder:
             reorder_channel[reorder.index((kind, west, east))] = cursor + channel / 2
         cursor += channel
         if east:
             plan.place(east[0], cursor, north, "R0")
             cursor += span(east[0])
+        cursor += GROUP_GAP
 
     # South: register files in stacks of two, two stacks to a FIFO, mirrored
     # about the channel that holds the FIFO's pointers, synchronizers and read

@@ -194,8 +194,14 @@ def box_of(component, cells, dbu):
     return [x / dbu, y / dbu, x / dbu + width, y / dbu + height]
 
 
+# Boxes that only share an edge do not overlap; EDGE absorbs the rounding of
+# database units converted to um
+EDGE = 1e-6
+
+
 def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+    return (first[0] < second[2] - EDGE and second[0] < first[2] - EDGE and
+            first[1] < second[3] - EDGE and second[1] < first[3] - EDGE)
 
 
 # -----------------------------------------------------------------------------
