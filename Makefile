@@ -20,7 +20,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 # -----------------------------------------------------------------------------
 .PHONY: all ci function early signoff
 
-all: flow-place flow-picture
+all: flow-gds handoff flow-picture flow-final-picture
 
 # Bench, mutants and coverage on the RTL alone
 function:
@@ -29,7 +29,8 @@ function:
 early: $(FLOW_BUILD)/5_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(BUILD)/signoff/early
 
-ci: function synth flow-place early check-floorplan check-scan check-capture check-cells
+ci: function synth flow-place early check-floorplan flow-gds check-routed check-clock \
+    check-scan check-capture check-cells
 
 # Whole sign-off of the last layout, outside CI
 signoff: all

@@ -4,7 +4,7 @@
 
 # SIM and SIM_NETLIST_OPTIONS come from the tool include, FLOW_BUILD, SC_LEF
 # and ADDITIONAL_LEFS from the flow
-CHECK_STAGE    ?= 5_place
+CHECK_STAGE    ?= final
 CHECK_BUILD    ?= $(BUILD)/checks
 CHECK_NETLIST  ?= $(CHECK_BUILD)/$(CHECK_STAGE).v
 CHECK_CHAINS   ?= $(FLOW_BUILD)/scan_chains.txt
