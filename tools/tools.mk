@@ -81,8 +81,35 @@ $(EQUIV_DIR)/synth.pass: $(SYNTH_DIR)/egx.v
 	@grep Verdict $(EQUIV_DIR)/equiv.log
 	@touch $@
 
-.PHONY: synth equiv-synth FORCE
+# -----------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# -----------------------------------------------------------------------------
+# The layout stages come after this fragment, so their folder is named here too.
+FLOW_BUILD      ?= $(BUILD)/flow
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+# The final stage writes the netlist beside its layout
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+
+# Functional mode: scan and test held low, scan outputs off both designs.
+# The synthesis stamp brings in any change of the RTL.
+$(EQUIV_FINAL_DIR)/final.pass: $(FLOW_BUILD)/final.v $(SYNTH_DIR)/inputs.stamp tools/equiv_job.py
+	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	@echo "equivalence: reference of the RTL without the scan outputs"
+	@$(SYNTH) ref --top egx $(addprefix --lib ,$(SYNTH_LIBS)) -G TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
+	  --remove-port scan_out --findings $(EQUIV_FINAL_DIR)/in/ref.findings -o $(EQUIV_FINAL_DIR)/in/ref.v \
+	  $(SYNTH_RTL) > $(EQUIV_FINAL_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }
+	@python3 tools/equiv_job.py $(EQUIV_FINAL_DIR)/job.yaml --netlist $(FLOW_BUILD)/final.v \
+	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --budget 3600 $(SYNTH_LIBS)
+	@echo "equivalence: final netlist against the reference"
+	@cd "$$(realpath $(EQUIV_FINAL_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	@grep Verdict $(EQUIV_FINAL_DIR)/equiv.log
+	@touch $@
+
+.PHONY: synth equiv-synth equiv-final FORCE
 synth: $(SYNTH_DIR)/egx.v
 equiv-synth: $(EQUIV_DIR)/synth.pass
+equiv-final: $(EQUIV_FINAL_DIR)/final.pass
 
 FORCE:
