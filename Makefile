@@ -30,7 +30,7 @@ early: $(FLOW_BUILD)/5_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(BUILD)/signoff/early
 
 ci: function synth flow-place early check-floorplan flow-gds check-routed check-clock \
-    check-scan check-capture check-cells
+    check-scan check-capture check-cells equiv-final
 
 # Whole sign-off of the last layout, outside CI
 signoff: all
