@@ -5,7 +5,7 @@
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FLOW_BUILD)/8_route.odb
+load_stage $::env(FLOW_BUILD)/9_eco.odb
 set_propagated_clock [all_clocks]
 set report $::env(FLOW_BUILD)/reports/final
 

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk: layout stages from floorplan to placement
+# flow.mk: layout stages from floorplan to GDS and hand-off
 # -----------------------------------------------------------------------------
 
 include flow/settings.mk
@@ -115,13 +115,15 @@ $(FLOW_BUILD)/7_global_route.odb: $(FLOW_BUILD)/7_global_route.stamp
 	$(call RUN_STAGE,7_global_route,global_route.tcl)
 
 ROUTE_INPUTS  = $(LATE_COMMON) $(FLOW_BUILD)/7_global_route.odb flow/route.tcl
-FINISH_INPUTS = $(LATE_COMMON) $(FLOW_BUILD)/8_route.odb flow/finish.tcl
+ECO_INPUTS    = $(LATE_COMMON) $(FLOW_BUILD)/8_route.odb flow/eco.tcl
+FINISH_INPUTS = $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb flow/finish.tcl
 
 GDS_MERGE    ?= klayout
 
-.PHONY: flow-route flow-final flow-gds flow-final-picture
+.PHONY: flow-route flow-eco flow-final flow-gds flow-final-picture
 
 flow-route:         $(FLOW_BUILD)/8_route.odb
+flow-eco:           $(FLOW_BUILD)/9_eco.odb
 flow-final:         $(FLOW_BUILD)/final.odb
 flow-gds:           $(FLOW_BUILD)/final.gds
 flow-final-picture: $(FLOW_BUILD)/final.png
@@ -132,7 +134,13 @@ $(FLOW_BUILD)/8_route.stamp: $(FLOW_BUILD)/7_global_route.odb FORCE
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/8_route.stamp
 	$(call RUN_STAGE,8_route,route.tcl)
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/8_route.odb FORCE
+$(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/8_route.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.stamp
+	$(call RUN_STAGE,9_eco,eco.tcl)
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $(FINISH_INPUTS)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
@@ -186,4 +194,5 @@ ROUTED_ARGS ?=
 .PHONY: check-routed
 
 check-routed: $(FLOW_BUILD)/final.odb
-	$(PYTHON) checks/routed/check_routed.py --flow-build $(FLOW_BUILD) $(ROUTED_ARGS)
+	$(PYTHON) checks/routed/check_routed.py --flow-build $(FLOW_BUILD) \
+	  --drc $(FLOW_BUILD)/reports/9_eco.drc.rpt $(ROUTED_ARGS)

@@ -138,3 +138,12 @@ export PHYSICAL_CELLS     = TAPCELL_ASAP7_75t_R $(FILL_CELLS)
 export KLAYOUT_TECH_FILE  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES          = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY    = ^fake
+
+# -----------------------------------------------------------------------------
+# ECO on the routed database
+# -----------------------------------------------------------------------------
+# Hold endpoints under the margin (ps) at any corner get delay cells at their
+# load pins, at most ECO_HOLD_MAX_CELLS each.
+export ECO_HOLD_MARGIN    = 5
+export ECO_HOLD_CELL      = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_MAX_CELLS = 3
