@@ -17,8 +17,11 @@ import pin_order
 
 SITE_X = 0.054
 # Abutting macro obstructions break metal spacing, so neighbouring north-row
-# groups are kept apart by a small gap (um)
+# groups are kept apart by a small gap (um). The two stacked credit macros get
+# a row between them, because the upper one has an M4 pin 48 nm above its lower
+# edge and the kit wants 72 nm from wide metal.
 GROUP_GAP = 2 * SITE_X
+STACK_GAP = 0.27
 
 # Macro pins land on M4 tracks only when the macro's y is on the 48 nm track
 # grid, so a 28 um register file is stacked on 28.08 um (585 tracks)
@@ -132,7 +135,7 @@ def main():
     for kind, west, east in groups:
         if kind == "stack":
             plan.place(west[0], cursor, north + row_height - west[0][3], "MY")
-            west_x, _ = plan.place(west[1], cursor, north, "MY")
+            west_x, _ = plan.place(west[1], cursor, north - STACK_GAP, "MY")
         else:
             west_x, _ = plan.place(west[0], cursor, north, "MY")
         cursor += span(west[0])

@@ -144,6 +144,8 @@ export GDS_ALLOW_EMPTY    = ^fake
 # -----------------------------------------------------------------------------
 # Hold endpoints under the margin (ps) at any corner get delay cells at their
 # load pins, at most ECO_HOLD_MAX_CELLS each.
-export ECO_HOLD_MARGIN    = 5
+# The reroute of the touched nets moved a neighbouring endpoint by 5.3 ps in
+# run route-2, so the margin covers that much
+export ECO_HOLD_MARGIN    = 10
 export ECO_HOLD_CELL      = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_MAX_CELLS = 3
