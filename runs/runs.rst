@@ -20,13 +20,16 @@ place-24       placement    -133 ps    -23.2 ns    +78.3 ps  -6.6 ps   n/a    0 
 place-24b      placement    -37.5 ps   -3.25 ns    +15.2 ps  -6.6 ps   n/a    0         56,774 (61 %)
 place-24c      placement    -83.6 ps   -4.11 ns    +71.5 ps  -6.6 ps   n/a    0         57,318 (61 %)
 route-1        GDS          +17.7 ps   0           +81.7 ps  -0.97 ps  1      0         58,816 (63 %)
+route-2        GDS          +6.0 ps    0           +104.3    -0.30 ps  0      0         not recorded
+route-2b       GDS          +6.0 ps    0           +104.3    +9.98 ps  0      0         not recorded
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
-route-1, WNS and hold are the flow's extracted figures after routing (setup at
-SS, hold at FF); its placement gave -22.6 ps.
+the route runs, WNS and hold are the flow's extracted figures after routing
+(setup at SS, hold at FF); route-1's placement gave -22.6 ps.
 
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
 first round of RTL timing fixes and the FIFO stacks facing their channels),
-``route_first.rst`` (the first routed layout and GDS).
+``route_first.rst`` (the first routed layout and GDS), ``route_eco.rst`` (the
+ECO stage and the credit macro gap).
