@@ -33,6 +33,10 @@ module egx_tb_fabric_sink
   bit          lossy;
   int          errors;
   int          reset_edges;
+  // From an arbitrary power-up state the clock controller and the
+  // synchronous resets take a few edges to act, so the first reset is judged
+  // after its eighth edge; the interface asks for at least eight
+  bit          released = 1'b0;
   int          taken_index;
   int          position;
   segment_t    current;
@@ -167,8 +171,9 @@ module egx_tb_fabric_sink
       ready <= 1'b0;
     end else begin
       reset_edges = rst_core_n ? 0 : reset_edges + 1;
+      released    = released | rst_core_n;
 
-      if (reset_edges >= 2 && valid === 1'b1) begin
+      if (reset_edges >= (released ? 2 : 8) && valid === 1'b1) begin
         report("valid high while the core domain is in reset");
       end
 

@@ -27,6 +27,10 @@ module egx_tb_fabric_source
   int          beat;
   int          errors;
   int          reset_edges;
+  // From an arbitrary power-up state the clock controller and the
+  // synchronous resets take a few edges to act, so the first reset is judged
+  // after its eighth edge; the interface asks for at least eight
+  bit          released = 1'b0;
   int          empty_ready;
 
   function automatic void report(string text);
@@ -84,9 +88,10 @@ module egx_tb_fabric_source
       valid <= 1'b0;
     end else begin
       reset_edges = rst_core_n ? 0 : reset_edges + 1;
+      released    = released | rst_core_n;
 
       // The block raises ready only with a descriptor, never in reset
-      if (reset_edges >= 2 && ready === 1'b1) begin
+      if (reset_edges >= (released ? 2 : 8) && ready === 1'b1) begin
         report("ready high while the core domain is in reset");
       end
       // Ready for three cycles with nothing left to send means a descriptor too many
