@@ -8,57 +8,68 @@ the input gradients that come back into the fabric in token order, flagging each
 complete so that expert compute overlaps the transfer. It is one flat ASAP7 block at a
 1.475 GHz core clock with 48 SRAM macros, and two copies sit on each die.
 
-![egx after placement](doc/egx_placed.png)
+![egx after routing](doc/egx_layout.png)
 
-The picture shows run place-24 after placement (499 x 185 um core): the reorder banks
+The picture shows run route-1 after routing (503 x 186 um core): the reorder banks
 and the split, credit and row map tables in the north row, the 32 link FIFO register
-files in stacks of two, and the port band along the south edge, which abuts the
-switch. It was drawn by `flow/picture.tcl` from the placed DEF.
+files in stacks of two facing their FIFOs' channels, and the port band along the south
+edge, which abuts the switch. It was drawn by `flow/picture.tcl` from the final DEF.
 
-**The design is not signed off.** The flow reaches placement; the clock trees,
-routing, GDS and the whole sign-off run are still open (see Status).
+**The design is not signed off.** The flow reaches GDS and the hand-off views, and the
+functional mode meets timing at every corner, but the first whole sign-off run
+(signoff-1, on route-1's layout) left shift-mode hold, one capture-mode setup path, slew
+and port buffers, and static IR drop open. Each stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-Each figure names the run that produced it; runs are listed in `runs/runs.rst`.
+Each figure names the run that produced it; runs are listed in `runs/runs.rst`. Figures
+of the route runs come from the flow's own extraction; signoff-1 is the sign-off
+command's whole run on route-1's layout.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 677.966 ps, WNS >= 0 | WNS -133 ps, TNS -23.2 ns at placement (ideal clocks) | place-24 |
-| Link clock, setup at SS | 714.286 ps, WNS >= 0 | WNS +78 ps at placement | place-24 |
-| Hold at FF | >= 0 | -6.6 ps at placement, ideal clocks (slow corner only) | place-24 |
-| Cells | about 86,000 | 86,634 after synthesis (24 tracker entries) | place-24 |
-| Tracker entries | 24 to 80 (planned 64) | 24, the count nearest 86,000 cells | synth-sizing |
-| SLVT share | at most 35 % of cells | 3.8 % after synthesis | place-24 |
-| Start utilization and outline | 60 %, about 2.7:1 | 60 % at the floorplan, core 499.4 x 184.7 um (2.70:1) | place-24 |
+| Setup at SS with OCV, func | WNS >= 0 | func mode met at SS, TT and FF; flow at SS: core_clk +6.0 ps, link_clk +104.3 ps | signoff-1, route-2b |
+| Hold, func | >= 0 at every corner | met at SS, TT and FF; flow at FF: core_clk +9.98 ps after the ECO stage | signoff-1, route-2b |
+| Setup and hold, shift and capture | >= 0 | shift hold -0.114 ns (180 endpoints), capture setup -0.068 ns (controller to gate enables) | signoff-1 |
+| Insertion delay at the port registers | at most 380 ps | core 342.2 ps, link 280.0 ps at SS (224.9 and 184.6 at FF) | route-2b, `make check-clock` |
+| Clock skew at the port registers | at most 60 ps | core 24.0 ps, link 21.1 ps at SS | route-2b, `make check-clock` |
+| Static IR drop per rail | at most 3 % | 4.56 % VDD, 4.26 % VSS | signoff-1 |
+| Cells | about 86,000 | 92,099 after synthesis at 24 tracker entries, the smallest legal size | route-2b |
+| Tracker entries | 24 to 80 (planned 64) | 24, since 64 entries gave 111,563 cells | synth-sizing |
+| SLVT share | at most 35 % of cells | 2.7 % after synthesis, 3.8 % of the final netlist | route-2b, `make check-cells` |
+| Start utilization and outline | 60 %, about 2.7:1 | 60 % at the floorplan, core 503.1 x 186.0 um (2.70:1) | route-2b |
+| Signal layers | M1 to M7 | M2 to M7 | route-2b |
+| Router DRC | none | 0 violations | route-2b |
 | Transmit link utilization | 100 % | 100 % | bench run workload |
 | Receive link utilization | 100 % | 100 % | bench run workload |
-| Register-port table access | stated in the specification | 38 ns an access | bench run workload |
-| Insertion delay, core and link | at most 380 ps | not measured (no clock tree yet) | |
-| Clock skew at port registers | at most 60 ps | not measured (no clock tree yet) | |
-| Static IR drop per rail | at most 3 % | not measured | |
-| Signal layers | M1 to M7 | set in the flow; no routing yet | |
-| Sign-off in func, shift and capture | SIGNOFF PASS | not run; the early sign-off passes on the placed DEF | place-24 |
-| Capture pulses | exactly two per fast domain, none in shift | not yet simulated on the netlist | |
+| Capture pulses | exactly two per fast domain, none in shift | two at each of the 13 branch gates, none from the fast clocks in shift | route-1, `make check-capture` |
+| Scan chains | one domain each, at most 400 flops | 80 chains, 28,236 flops, longest 398 | route-1, `make check-scan` |
+| Equivalence | final netlist equal to the RTL | equivalent, 9,906 compare points; sign-off's equiv and rtl pass | `make equiv-final`, signoff-1 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20 | function checks |
+| Coverage | 90 % of lines and branches | 99.6 % of lines, 97.1 % of branches | function checks |
+| Sign-off in func, shift and capture | SIGNOFF PASS | not passed | signoff-1 |
+
+In run signoff-1 these checks passed: design, bench, coverage, size, structure, equiv,
+rtl, crossings, placement, macros, grid, power, parasitics and corners. Slack,
+electrical, IR, routing (one marker, since removed in route-2b) and the netlist
+simulations failed; the netlist simulations failed only on a power-up check of the
+testbench that judged the ports two edges into a reset from a random state, which the
+testbench now judges from the eighth edge. DRC and LVS read no GDS in that run.
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and review table
 (`doc/design_review.rst`), the protocol models (`make model`), the full RTL with the
-tracker at 24 entries, the testbench and reference model, the constraints of all three
-modes, synthesis, and the flow through placement with scan chains on a floorplan drawn
-from the data flow.
+tracker at 24 entries, the testbench and reference model (all twelve runs pass), the
+constraints of all three modes, synthesis, and the flow from floorplan to GDS, with a
+scripted ECO stage and the hand-off views.
 
-Open, each listed in `signoff/pending` where a check sees it:
-
-- Three testbench runs fail on the RTL (reset_link, reset_reg, late_enable); each is
-  traced to one cause in the RTL.
-- Setup timing at placement misses the core clock by 133 ps; the path groups and their
-  RTL fixes are in `runs/place_baseline.rst`.
-- Clock trees, routing, GDS, hand-off views, the whole sign-off run, mutants and
-  coverage.
-- The locked limits give `cells = 172000`, twice the block's 86,000 (the die holds two
-  copies), so the size bar is looser than the requirement.
+Open, each in `signoff/pending` with its figure: shift-mode hold, the capture-mode path
+from the clock controller to the gate enables, scan-enable slew and port buffers, static
+IR drop, and DRC and LVS on a whole run. The locked limits give `cells = 172000`, twice
+the block's 86,000 (the die holds two copies), so the size bar is looser than the
+requirement; that is listed too.
 
 ## Use
 
@@ -70,10 +81,11 @@ Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off function checks on the RTL, synthesis, the flow through placement, the early sign-off on the placed DEF and the floorplan check |
+| `make ci` | The test command: sign-off function checks on the RTL (bench, mutants, coverage), synthesis, the flow to GDS, the early sign-off on the placed DEF, and the floorplan, routed-layout, clock, scan, capture, cell and equivalence checks |
 | `make synth` | Synthesis into `build/synth/egx.v` |
-| `make flow-place` | Floorplan, pins, power grid, scan and placement into `build/flow/` |
-| `make flow-picture` | The layout picture of the placed design |
+| `make flow-gds` | The flow from floorplan to the merged GDS in `build/flow/` |
+| `make handoff` | GDS, LEF in pin order, Liberty of each corner, netlist, SPEF and the SDC of each mode in `build/handoff/` |
+| `make flow-final-picture` | The layout picture of the routed design |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make signoff` | The whole sign-off run on the last layout |
 
@@ -91,7 +103,7 @@ committed; CI starts from an empty one.
 | `formal/` | Murphi models |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | Layout stages (Tcl) and floorplan, pin and scan scripts (Python) |
-| `checks/` | The project's own checks (floorplan and scan targets, four-state simulation) |
+| `checks/` | The project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state simulation |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, review table and integration notes |
