@@ -18,8 +18,9 @@ The testbench has twelve runs: workload, reset_core, reset_link, reset_reg,
 hold_fabric, grant_order, pair_mismatch, late_enable, back_to_back, long_run
 and random (two seeds). The model counterexamples are kept as test cases and
 replayed by grant_order (credit collision), late_enable (grant lead) and
-pair_mismatch (pair order). Runs reset_link, reset_reg and late_enable fail on
-the current RTL, so the findings that they cover are not yet shown fixed.
+pair_mismatch (pair order). All twelve runs pass on the RTL. The capture
+findings are also covered by the project's own netlist checks (checks/capture,
+checks/scan).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,6 @@ the current RTL, so the findings that they cover are not yet shown fixed.
        pointers rejoin by a handshake, and headers carry the transfer number.
      - Runs reset_core, reset_link and reset_reg, each in mid-traffic with an
        access in the first cycle after the reset and a full transfer after it.
-       reset_link and reset_reg fail on the current RTL.
    * - DR-5
      - At power-up with plane 2 disabled, the flops behind its closed gate
        never saw the synchronous reset, and a gated receive plane dropped
@@ -187,7 +187,7 @@ the current RTL, so the findings that they cover are not yet shown fixed.
      - Serious
      - The credit table is cleared after a core reset and by clear_tables,
        and records are cleared when read at allocation.
-     - Runs late_enable (clear_tables, fails on the current RTL), reset_core
+     - Runs late_enable (clear_tables), reset_core
        and back_to_back (transfer number wrap)
    * - R2-5
      - In capture a functional enable ORed into a gate, ungated receive logic,
@@ -196,8 +196,8 @@ the current RTL, so the findings that they cover are not yet shown fixed.
      - In test mode every gate follows only its clock controller, gates close
        before the mux switches, and receive logic stands behind a gate that is
        always open in functional mode.
-     - Capture check on the netlist (two pulses per fast domain, none in
-       shift)
+     - checks/capture on the final netlist (two pulses at each of the 13 gates,
+       none in shift) and the capture sequence of run long_run
    * - R2-6
      - After a core reset alone the receive FIFO resumed in the middle of a
        returned half, and a payload flit was decoded as a header.
@@ -212,7 +212,7 @@ the current RTL, so the findings that they cover are not yet shown fixed.
      - Serious
      - A two-bit Gray-coded join state per side (DOWN, READY, UP, LEAVING).
        The write side takes data straight after its own reset.
-     - Runs reset_core and reset_link (reset_link fails on the current RTL)
+     - Runs reset_core and reset_link
    * - R3-2
      - With one half per bank, whenever the half being read and the next half
        to be read sat in different banks, no bank could take a new half. The
@@ -238,7 +238,7 @@ the current RTL, so the findings that they cover are not yet shown fixed.
      - Serious
      - Rule L7 limits a peer to one transfer ahead.
      - Message model with the limit removed (grant dropped), run late_enable
-       (model case, fails on the current RTL)
+       (model case)
    * - R3-5
      - Every fabric port was to be a register next to its pin, but a write
        stream at full rate cannot keep both its output and ``fab_out*_ready``

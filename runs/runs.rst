@@ -22,14 +22,19 @@ place-24c      placement    -83.6 ps   -4.11 ns    +71.5 ps  -6.6 ps   n/a    0 
 route-1        GDS          +17.7 ps   0           +81.7 ps  -0.97 ps  1      0         58,816 (63 %)
 route-2        GDS          +6.0 ps    0           +104.3    -0.30 ps  0      0         not recorded
 route-2b       GDS          +6.0 ps    0           +104.3    +9.98 ps  0      0         not recorded
+ci-5a0e380     GDS          +6.0 ps    0           +104.3    +9.98 ps  0      0         not recorded
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
 the route runs, WNS and hold are the flow's extracted figures after routing
-(setup at SS, hold at FF); route-1's placement gave -22.6 ps.
+(setup at SS, hold at FF); route-1's placement gave -22.6 ps. Run
+ci-5a0e380 is ``make ci`` in a clean clone of commit 5a0e380 (17 minutes, every
+step passed): its placement gave core_clk -31.8 ps and link_clk +21.2 ps, and
+its routed figures equal route-2b's, on the same netlist and floorplan.
 
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
 first round of RTL timing fixes and the FIFO stacks facing their channels),
 ``route_first.rst`` (the first routed layout and GDS), ``route_eco.rst`` (the
-ECO stage and the credit macro gap).
+ECO stage and the credit macro gap), ``signoff_first.rst`` (the first whole
+sign-off run).
