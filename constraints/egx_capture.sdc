@@ -12,6 +12,11 @@ set egx_constraints [file dirname [info script]]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester sets the resets only while the clocks are stopped and holds them
+# released through the two capture pulses, so in test mode, where they pass
+# the synchronizers' bypass straight to the registers, they are static.
+set_case_analysis 1 [get_ports {rst_core_n rst_link_n rst_reg_n}]
+
 # -----------------------------------------------------------------------------
 # Clocks of the port registers
 # -----------------------------------------------------------------------------

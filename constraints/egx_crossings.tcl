@@ -51,10 +51,12 @@ if {$egx_mode eq "shift"} {
 # -----------------------------------------------------------------------------
 # Asynchronous inputs
 # -----------------------------------------------------------------------------
-# Resets are asserted asynchronously at the reset synchronizers, and in test
-# mode the tester drives them straight to the registers while clocks are stopped.
-set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
+if {$egx_mode eq "func"} {
+  # Resets are asserted asynchronously at the reset synchronizers. The test
+  # modes hold them released by case analysis.
+  set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
+  set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
+}
 
 # The capture trigger enters both clock controllers through two-flop
 # synchronizers.

@@ -11,6 +11,11 @@ set egx_constraints [file dirname [info script]]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the resets released through the shift: in test mode they
+# pass the synchronizers' bypass straight to the registers' synchronous resets,
+# whose functional inputs the scan muxes leave unused in shift.
+set_case_analysis 1 [get_ports {rst_core_n rst_link_n rst_reg_n}]
+
 # -----------------------------------------------------------------------------
 # Clocks of the port registers
 # -----------------------------------------------------------------------------
