@@ -66,7 +66,8 @@ The failures have these causes:
 - Shift setup: in test mode the resets pass the synchronizers' bypass to every
   synchronous reset, and the 600 ps bound on them holds in every mode. Holding
   the resets by case analysis in the test modes, which the tester protocol
-  allows, was tried in a side run and has not landed.
+  allows, has since landed (commit 4e959a7); a side run of the timing checks
+  showed shift setup passing with it, and the early run passes.
 - Shift hold: scan_clk reaches the register domain's registers about 95 ps
   after the core domain's, and the flow repairs hold with the functional
   constraints only.
