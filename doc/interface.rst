@@ -632,6 +632,11 @@ must keep to the rules below.
   ``scan_en`` directly and has no gate behind it.
 * ``core_clk`` and ``link_clk`` run throughout shift and capture, because the
   clock controllers switch the muxes and pass the capture pulses on them.
+* ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` are static through the shift
+  and through the two capture pulses. In test mode they bypass the reset
+  synchronizers and reach every register's synchronous reset, so they change
+  only while ``scan_clk`` is stopped and no capture pulse is due. The timing of
+  the test modes takes them as released.
 * ``occ_start`` rises at least 8 ``link_clk`` cycles after ``scan_en`` falls.
 * ``occ_start`` is held high until both pulses have passed and is lowered
   before ``scan_en`` rises.
