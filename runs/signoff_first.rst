@@ -13,13 +13,13 @@ was stopped after 40 minutes, while its mutant, clock and constraint checks
 were still running; those checks pass in CI on the RTL (mutants) and in the
 early run on the placed DEF (sdc, constrained, exceptions). The lines of the
 report up to that point are given below (OUT is the run's folder; the netlist
-simulation lines, all of one cause, are left out).
+simulation lines, all of one cause, and the lock line of a run outside the
+project's checkout are left out).
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 42 s
    PASS  placement    4 of 4 items passed, 59 s
