@@ -13,6 +13,39 @@ file mkdir $::env(FLOW_BUILD)/reports
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 source flow/scan_stitch.tcl
 
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every input that switches meets a buffer at its pin. The buffer command
+# leaves out clock inputs, which the tree builder buffers, and inputs under case
+# analysis, whose straps and scan inputs switch in the test modes and get their
+# buffers by insertion here.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+set clock_ports {core_clk link_clk reg_clk}
+set inserted 0
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_name $port] in $clock_ports} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set bare {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend bare $pin
+    }
+  }
+  if {[llength $bare]} {
+    # Later repair sees a constant net behind it and would take it out
+    set_dont_touch [insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $bare \
+      -buffer_name port_buffer -net_name port_net]
+    incr inserted
+  }
+}
+puts "place: $inserted inputs under case analysis buffered"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

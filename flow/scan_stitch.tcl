@@ -168,9 +168,15 @@ proc find_or_create_net {name} {
   return $net
 }
 
+# Leaf buffers, level 0, drive the enable pins near them; the levels above
+# drive the spread nets of the trunk
 proc enable_buffer {name x y input output} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] $name]
+  set cell $::env(SCAN_BUFFER)
+  if {![string match scan_enable_buffer_0_* $name]} {
+    set cell $::env(SCAN_TRUNK_BUFFER)
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   if {$input eq "scan_en"} {
     set port [$block findBTerm scan_en]
     set in_net [$port getNet]
