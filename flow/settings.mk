@@ -72,6 +72,8 @@ export SCAN_FIRST_STAGE   = *stage1_q* *sync_stage1*
 export SCAN_CLOCKS        = core_clk link_clk reg_clk
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_BUFFER        = BUFx4_ASAP7_75t_R
+# Enable buffers above the leaves drive nets that span a part of the die
+export SCAN_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -83,6 +85,7 @@ export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY      = 0.66
 # Fixed so that runs repeat; setup TNS moves by a factor of four between seeds
 export PLACE_SEED         = 2
+export PORT_BUFFER        = BUFx2_ASAP7_75t_R
 export PICTURE_WIDTH      = 1200
 export PICTURE_RESOLUTION = 0.12
 
