@@ -18,6 +18,7 @@ foreach lib $::env(LIB_FILES) {
 # -----------------------------------------------------------------------------
 proc load_stage {odb} {
   read_db $odb
+  set_mode func
   read_sdc $::env(SDC_FILE)
   timing_setup
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

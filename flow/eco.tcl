@@ -7,6 +7,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_BUILD)/8_route.odb
 set_propagated_clock [all_clocks]
+read_test_modes
 set report $::env(FLOW_BUILD)/reports/9_eco
 set block  [ord::get_db_block]
 
@@ -16,9 +17,7 @@ set block  [ord::get_db_block]
 proc read_extracted {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
 read_extracted $::env(FLOW_BUILD)/8_route.spef
@@ -27,10 +26,21 @@ report_slack 9_eco_before
 # -----------------------------------------------------------------------------
 # Failing hold endpoints
 # -----------------------------------------------------------------------------
+proc all_scenes {} {
+  set scenes {}
+  foreach mode $::timed_modes {
+    lappend scenes {*}[mode_scenes $mode]
+  }
+  return $scenes
+}
+
+# Scan inputs count from the mean scan_clk arrival, which sign-off takes at
+# each corner on its own and the flow over all of them at once, so their
+# first flops keep a wider margin.
 proc hold_misses {} {
   set pins {}
-  foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+  foreach scene [all_scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
       set pin [get_full_name [get_property $path endpoint]]
       if {[lsearch -exact $pins $pin] < 0} {
@@ -38,11 +48,45 @@ proc hold_misses {} {
       }
     }
   }
+  set_mode shift
+  set scan_inputs [get_ports $::env(ECO_SCAN_INPUTS)]
+  foreach scene [mode_scenes shift] {
+    foreach path [find_timing_paths -from $scan_inputs -path_delay min -scenes $scene -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $::env(ECO_SCAN_INPUT_MARGIN)] {
+      set pin [get_full_name [get_property $path endpoint]]
+      dict set ::wide_margin $pin 1
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  set_mode func
   return $pins
 }
 
+proc hold_margin {pin} {
+  if {[dict exists $::wide_margin $pin]} {
+    return $::env(ECO_SCAN_INPUT_MARGIN)
+  }
+  return $::env(ECO_HOLD_MARGIN)
+}
+set ::wide_margin {}
+
+# Worst slack at a pin over the scenes of every mode
 proc pin_slack {pin side} {
-  return [get_property [get_pins $pin] slack_$side]
+  set worst ""
+  foreach scene [all_scenes] {
+    foreach path [find_timing_paths -to [get_pins $pin] -path_delay $side -scenes $scene] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    return 1e6
+  }
+  return $worst
 }
 
 # -----------------------------------------------------------------------------
@@ -65,8 +109,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells */$::env(ECO_HOLD_CELL)]
 foreach pin $misses {
+  if {[get_pins -quiet $pin] eq ""} {
+    puts "eco: $pin is a port and gets no delay cell"
+    continue
+  }
   set cells 0
-  while {[pin_slack $pin min] < $::env(ECO_HOLD_MARGIN) && $cells < $::env(ECO_HOLD_MAX_CELLS)} {
+  while {[pin_slack $pin min] < [hold_margin $pin] && $cells < $::env(ECO_HOLD_MAX_CELLS)} {
     set before [pin_slack $pin min]
     set net    [get_full_name [get_nets -of_objects [get_pins $pin]]]
     set cell [insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0] -load_pins [get_pins $pin] \

@@ -7,6 +7,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_BUILD)/9_eco.odb
 set_propagated_clock [all_clocks]
+read_test_modes
 set report $::env(FLOW_BUILD)/reports/final
 
 # -----------------------------------------------------------------------------
@@ -29,12 +30,10 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(FLOW_BUILD)/final.v
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so both corners read one SPEF.
+# The kit has one set of extraction rules, so every scene reads one SPEF.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_BUILD)/final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_BUILD)/final.spef
-}
+read_spef $::env(FLOW_BUILD)/final.spef
 
 report_design_area
 report_wire_length -summary -detailed_route

@@ -89,7 +89,8 @@ check-floorplan: $(FLOW_BUILD)/5_place.odb
 # -----------------------------------------------------------------------------
 # Stages after placement
 # -----------------------------------------------------------------------------
-LATE_COMMON  = $(COMMON) flow/corners.tcl $(SDC_FILE) $(wildcard constraints/*.tcl)
+LATE_COMMON  = $(COMMON) flow/corners.tcl $(SDC_FILE) $(foreach mode,$(TEST_MODES),$(MODE_SDC_DIR)/egx_$(mode).sdc) \
+               $(wildcard constraints/*.tcl)
 CTS_INPUTS   = $(LATE_COMMON) $(FLOW_BUILD)/5_place.odb flow/cts.tcl tools/tools.mk
 
 .PHONY: flow-cts

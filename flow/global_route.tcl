@@ -7,6 +7,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_BUILD)/6_cts.odb
 set_propagated_clock [all_clocks]
+read_test_modes
 set_routing_layers -clock $::env(CTS_CLOCK_LAYERS)
 set report $::env(FLOW_BUILD)/reports/7_global_route
 

@@ -122,6 +122,14 @@ export HOLD_MARGIN        = 10
 # Every macro input needs about 50 ps of hold, so hold cells may add 40 %
 export HOLD_BUFFER_PCT    = 40
 export HOLD_CELLS         = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Shift and capture join func once the tree is built
+export TEST_MODES         = shift capture
+export MODE_SDC_DIR       = constraints
+# Clock controller registers, clocked from their test mux's functional input
+export OCC_FLOPS          = u_occ_core.* u_occ_link.*
+export SCAN_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_SL
+# One scan flop in this many gives a domain's mean scan_clk arrival
+export SCAN_BALANCE_SAMPLE = 10
 
 # -----------------------------------------------------------------------------
 # Routing and finish
@@ -152,3 +160,7 @@ export GDS_ALLOW_EMPTY    = ^fake
 export ECO_HOLD_MARGIN    = 10
 export ECO_HOLD_CELL      = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_MAX_CELLS = 3
+# Run signoff-2 read scan_in hold at FF 13 ps worse than the flow, whose
+# reference register for the mean arrival differs from sign-off's there
+export ECO_SCAN_INPUTS       = scan_in*
+export ECO_SCAN_INPUT_MARGIN = 25

@@ -14,8 +14,14 @@ below, unless the pending file lists the key.
     flow_macros           a macro not fixed, outside the core, off the grid,
                           in an orientation other than R0 or MY, or overlapping
     flow_supply           a supply pin not on a net of its kind
-    flow_setup_CLOCK      negative setup slack of CLOCK at any corner
-    flow_hold_CLOCK       negative hold slack of CLOCK at any corner
+    flow_setup_CLOCK      negative setup slack of CLOCK at any corner (func)
+    flow_hold_CLOCK       negative hold slack of CLOCK at any corner (func)
+    flow_setup_MODE_CLOCK negative setup slack of CLOCK in a test mode
+    flow_hold_MODE_CLOCK  negative hold slack of CLOCK in a test mode
+
+The test modes come from TEST_MODES, and their reports are
+reports/final.MODE.CLOCK.CORNER.{setup,hold}.rpt; a mode without reports
+fails.
 
 A missing file, a report without endpoints or a line that is not understood
 fails. A pending row under which nothing fails fails too, so that it is
@@ -127,6 +133,24 @@ def main():
                         misses.append(f"{corner}: worst {min(negative):.1f} ps, total {sum(negative):.1f} ps, "
                                       f"{len(negative)} endpoints")
                 failing[f"flow_{check}_{clock}"] = misses
+
+        for mode in os.environ.get("TEST_MODES", "").split():
+            suffix = f".{corners[0]}.setup.rpt"
+            clocks = sorted(name[len(f"final.{mode}."):-len(suffix)]
+                            for name in os.listdir(os.path.join(build, "reports"))
+                            if name.startswith(f"final.{mode}.") and name.endswith(suffix))
+            if not clocks:
+                raise ValueError(f"no reports of mode {mode}")
+            for clock in clocks:
+                for check in ("setup", "hold"):
+                    misses = []
+                    for corner in corners:
+                        report = os.path.join(build, "reports", f"final.{mode}.{clock}.{corner}.{check}.rpt")
+                        negative = [slack for slack in endpoint_slacks(report) if slack < 0]
+                        if negative:
+                            misses.append(f"{corner}: worst {min(negative):.1f} ps, total {sum(negative):.1f} ps, "
+                                          f"{len(negative)} endpoints")
+                    failing[f"flow_{check}_{mode}_{clock}"] = misses
     except (OSError, ValueError) as error:
         print(f"FAIL check_routed could not run: {error}")
         sys.exit(1)
