@@ -39,12 +39,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_CUT_M6_M7)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_M8_M9)
 
 # -----------------------------------------------------------------------------
-# Macros: the core's M5 straps cross their M4 rails
+# Macros: M5 straps of their own cross their M4 rails
 # -----------------------------------------------------------------------------
+# At the core's 5.4 um pitch a register file, 8.4 um wide, met a single strap
+# pair, and its rails drew their current through it (4.6 % static drop at the
+# south-west register files), so the macros get a denser set of M5 straps.
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) \
   -halo [list $halo $halo $halo $halo]
+straps macros PDN_MACRO_M5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -56,6 +56,7 @@ export PDN_M6             = M6 0.288 0.096 5.400 0.513
 export PDN_M7             = M7 0.544 0.160 10.800 2.000
 export PDN_M8             = M8 1.600 1.000 21.600 4.000
 export PDN_M9             = M9 1.600 1.000 21.600 4.000
+export PDN_MACRO_M5       = M5 0.120 0.072 2.160 0.540
 export PDN_CUT_M6_M7      = 0.078
 export PDN_CUT_M8_M9      = 0.114
 export PDN_PIN_LAYERS     = M8 M9
