@@ -4,6 +4,10 @@
 include = "signoff/egx.limits.toml"
 design  = "design.json"
 
+# The constraint audit of func at SS took more than 60 minutes in run signoff-2
+# (4,168 signal ports, each traced on its own)
+patience = 6
+
 [files]
 synth = "build/synth/egx.v"
 def   = "build/flow/final.def"
@@ -118,12 +122,6 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_link_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through the reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_link_n", "rst_reg_n"]
-modes  = ["shift", "capture"]
-reason = "in test mode the tester drives the resets straight to the registers and changes them only while the clocks are stopped"
 
 [[crossing]]
 scheme = "static"
