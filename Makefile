@@ -29,9 +29,14 @@ function:
 early: $(FLOW_BUILD)/5_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(BUILD)/signoff/early
 
-ci: function synth flow-place early check-floorplan flow-gds check-routed check-clock \
-    check-scan check-capture check-cells equiv-final
+OWN_CHECKS = check-floorplan check-routed check-clock check-scan check-capture check-cells \
+             check-xprop equiv-final
 
-# Whole sign-off of the last layout, outside CI
+ci: function synth flow-place early flow-gds $(OWN_CHECKS)
+
+# Whole sign-off of the last layout with the project's own checks, outside CI.
+# Both parts run to their end; a miss in either fails the target.
 signoff: all
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/egx
+	@$(MAKE) -k $(OWN_CHECKS); own=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/egx; whole=$$?; \
+	echo "own checks: exit $$own, sign-off: exit $$whole"; [ $$own -eq 0 ] && [ $$whole -eq 0 ]

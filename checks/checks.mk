@@ -12,7 +12,7 @@ SLVT_LIMIT     ?= 35
 CAPTURE_ARGS   ?=
 NETLIST_WRITER ?= openroad
 
-.PHONY: check-scan check-capture check-cells
+.PHONY: check-scan check-capture check-cells check-xprop
 
 # -----------------------------------------------------------------------------
 # Netlist of a layout stage
@@ -37,3 +37,7 @@ check-capture: $(CHECK_NETLIST)
 check-cells: $(CHECK_NETLIST)
 	@python3 checks/cells/check_cells.py --netlist $(CHECK_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --limit $(SLVT_LIMIT)
+
+# Four-state simulation of the RTL: no control output unknown after reset
+check-xprop:
+	@SIM="$(SIM)" checks/xprop/run.sh --work $(CHECK_BUILD)/xprop
