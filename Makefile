@@ -13,6 +13,8 @@ include checks/checks.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/egx.toml
+# --record renews runs/signoff.csv; -j 6 fits the whole run in memory
+SIGNOFF_FLAGS  ?= -j 6
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # -----------------------------------------------------------------------------
@@ -38,5 +40,5 @@ ci: function synth flow-place early flow-gds $(OWN_CHECKS)
 # Both parts run to their end; a miss in either fails the target.
 signoff: all
 	@$(MAKE) -k $(OWN_CHECKS); own=$$?; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/egx; whole=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/egx; whole=$$?; \
 	echo "own checks: exit $$own, sign-off: exit $$whole"; [ $$own -eq 0 ] && [ $$whole -eq 0 ]
