@@ -302,7 +302,15 @@ Total               48                             39,665.92   101 mW
 The SRAM views are typical-only, so their timing carries a 10 % derate and all
 figures that depend on them are estimates. Read data (218 ps before derate) is
 registered before any other logic, except that a single-bit field of the credit
-table may pass one gate first. Every SRAM path keeps a register on each side.
+table may pass one gate first. Every SRAM path has a register on each side,
+but on the input side the reorder banks, the row map and the FIFO register
+files take their address, enables and write data through a few gates of
+selection after the register (a bank's choice between its users, a FIFO's
+write enable from its pointer logic). Registering those inputs was tried in
+synthesis (run synth-regs): it added 4,747 cells (5.2 %) for the reorder
+and row map alone, and the FIFOs would need several thousand more, against a
+block of about 86,000 cells. Every path into a macro meets setup and hold in
+the routed layout (run route-4), so the inputs stay as they are.
 Every macro pin is on the macro's west edge (M4). Each macro input needs about
 50 ps of hold buffering at every corner, and the cell area allows for it.
 
@@ -432,6 +440,25 @@ cycles, so two functional-rate pulses reach every gated branch.
 ``test_gate_en`` is the shift-open level or the capture enable. Each controller
 pulses only its own domain, so paths between domains are excepted in capture
 as in func.
+
+In the layout the controllers' flops are clocked from the port clock at the
+test mux's functional input, not from the balanced tree, so that their enables
+reach the branch gates ahead of the clock edge that the gates pass. With the
+controllers deep in the tree, capture setup from the shift-open flop to the
+gate enables missed by 68 ps (run signoff-1).
+
+scan_clk has a tree of its own: a strong buffer at the port, one at each test
+mux's scan input, and per-domain delay buffers ahead of the muxes that bring
+each domain's mean register arrival to the latest domain's. In run route-4 the
+means were 374.9 ps (link), 437.1 ps (core) and 385.7 ps (register) before the
+delay buffers, and 440.4, 437.1 and 429.2 ps after them. Shift-mode hold
+between the domains' chains depends on this; in run signoff-1, before this
+tree, the register domain was clocked 95 ps after the core domain and shift
+hold missed by 114 ps.
+
+The flow times shift and capture from the clock tree on, with their own
+constraint files at the slow and fast corners, so that timing repair and the
+ECO stage see every mode that sign-off judges.
 
 6.4 Insertion and skew
 ----------------------
@@ -636,7 +663,9 @@ column spreads the pins towards the register files they feed.
 ---------------------------
 
 The grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 rails,
-M7 straps, and an M8 and M9 mesh that forms the block's supply pins. The M6 to
+M5 straps at 2.16 um pitch over each macro (at the 5.4 um M6 pitch a 8.36 um
+register file met a single strap pair, and its drop reached 4.56 % in run
+signoff-1), M7 straps, and an M8 and M9 mesh that forms the block's supply pins. The M6 to
 M7 and M8 to M9 vias use a cut pitch that the rule deck accepts. Signals use
 M1 to M7.
 
@@ -716,3 +745,31 @@ The models led to the decisions below. Each is stated once where it applies.
   needed, because without it the pipeline model deadlocks.
 * Every transfer takes a new transfer number, also after a normal finish
   (interface specification, section 4.3).
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit 6905531, the last change to ``rtl/``. The routed
+layout of that RTL meets timing in func, shift and capture at every corner,
+and its netlists pass the testbench and are proven equal to the RTL. From here
+on, an RTL change needs a reason from a sign-off report, a design review
+finding or a failing test, and its commit gives that reason.
+
+The RTL is frozen with the deviations below, each measured and kept.
+
+* Macro inputs of the reorder banks, the row map and the FIFO register files
+  pass a few gates after their registers (section 5.1).
+* Two mutants of the mutation check survive the testbench, and both are
+  equivalent, so no test can catch them. The first holds the odd split
+  macro's chip enable at 1. The macro then also reads in idle cycles, but a
+  write still needs its write enable, which is only set with the chip enable,
+  and every read whose data is used happens on the same edge at the same
+  address, while the extra data stays behind the stage-3 valid. The second
+  holds a reorder bank-0 read-hit compare at 1, so bank 0 also reads during an
+  odd-flit read from bank 1. That read sets the data select to bank 1 on the
+  same edge, so its data is never chosen, and because the writeback reads a
+  head's beats in order it returns the word just read. In each case the port
+  values of all twelve testbench runs were equal between the RTL and a
+  hand-made copy of the mutant, in both simulators, and a k-induction proof
+  on the RTL showed the extra read data never reaching a used value. The
+  mutant copies and the proofs are not kept in the repository.

@@ -23,6 +23,10 @@ route-1        GDS          +17.7 ps   0           +81.7 ps  -0.97 ps  1      0 
 route-2        GDS          +6.0 ps    0           +104.3    -0.30 ps  0      0         not recorded
 route-2b       GDS          +6.0 ps    0           +104.3    +9.98 ps  0      0         not recorded
 ci-5a0e380     GDS          +6.0 ps    0           +104.3    +9.98 ps  0      0         not recorded
+synth-regs     synthesis    n/a        n/a         n/a       n/a       n/a    n/a       96,846 cells (24)
+route-3        GDS          +9.76 ps   0           n.r.      >= 0      0      n.r.      not recorded
+route-4        GDS          +20.1 ps   0           +51.2 ps  +10.0 ps  0      0         59,224 (63 %)
+ci-afe9316     GDS          +20.1 ps   0           +51.2 ps  +10.0 ps  0      0         59,224 (63 %)
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
@@ -32,9 +36,22 @@ ci-5a0e380 is ``make ci`` in a clean clone of commit 5a0e380 (17 minutes, every
 step passed): its placement gave core_clk -31.8 ps and link_clk +21.2 ps, and
 its routed figures equal route-2b's, on the same netlist and floorplan.
 
+Run synth-regs is a synthesis of a trial RTL that registered the macro
+inputs of the reorder banks and the row map (92,099 cells without; plan,
+section 5.1); the trial was not kept. From route-3 on, hold is the worst of
+func, shift and capture at FF, and n.r. marks a figure that was not recorded.
+Run ci-afe9316 is ``make ci`` in a clean clone of commit afe9316 (30 minutes
+beside a sign-off run, every step passed, the floorplan check with its one
+open item), and a clean clone of commit 8456901 rebuilt route-4's final DEF,
+netlist and GDS byte for byte. Sign-off runs
+signoff-2 and signoff-3 are described in ``route_modes.rst`` and
+``signoff_whole.rst``.
+
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
 first round of RTL timing fixes and the FIFO stacks facing their channels),
 ``route_first.rst`` (the first routed layout and GDS), ``route_eco.rst`` (the
 ECO stage and the credit macro gap), ``signoff_first.rst`` (the first whole
-sign-off run).
+sign-off run), ``route_modes.rst`` (test modes in the flow, the scan clock
+tree and the macro straps), ``signoff_whole.rst`` (the whole sign-off run on
+route-4).
