@@ -10,66 +10,75 @@ complete so that expert compute overlaps the transfer. It is one flat ASAP7 bloc
 
 ![egx after routing](doc/egx_layout.png)
 
-The picture shows run route-1 after routing (503 x 186 um core): the reorder banks
+The picture shows run route-4 after routing (503 x 186 um core): the reorder banks
 and the split, credit and row map tables in the north row, the 32 link FIFO register
 files in stacks of two facing their FIFOs' channels, and the port band along the south
 edge, which abuts the switch. It was drawn by `flow/picture.tcl` from the final DEF.
 
-**The design is not signed off.** The flow reaches GDS and the hand-off views, and the
-functional mode meets timing at every corner, but the first whole sign-off run
-(signoff-1, on route-1's layout) left shift-mode hold, one capture-mode setup path, slew
-and port buffers, and static IR drop open. Each stands in `signoff/pending` with its
-figure.
+**The design is not signed off yet.** In the whole sign-off run signoff-3 on route-4's
+layout every design item passed in func, shift and capture at every corner, timing, IR
+drop, DRC and LVS included. Its verdict was FAIL only because five pending rows no longer
+matched a miss (they have since been removed) and because `runs/signoff.csv`, which a run
+with `--record` writes, did not exist yet. The project's floorplan check holds one open
+item in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that produced it; runs are listed in `runs/runs.rst`. Figures
-of the route runs come from the flow's own extraction; signoff-1 is the sign-off
-command's whole run on route-1's layout.
+Each figure names the run that produced it; runs are listed in `runs/runs.rst`. Route
+runs give the flow's own extracted figures. Run signoff-3 is the sign-off command's
+whole run on route-4's layout, which a clean checkout rebuilds byte for byte (DEF,
+netlist and GDS).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, func | WNS >= 0 | func mode met at SS, TT and FF; flow at SS: core_clk +6.0 ps, link_clk +104.3 ps | signoff-1, route-2b |
-| Hold, func | >= 0 at every corner | met at SS, TT and FF; flow at FF: core_clk +9.98 ps after the ECO stage | signoff-1, route-2b |
-| Setup and hold, shift and capture | >= 0 | shift hold -0.114 ns (180 endpoints), capture setup -0.068 ns (controller to gate enables) | signoff-1 |
-| Insertion delay at the port registers | at most 380 ps | core 342.2 ps, link 280.0 ps at SS (224.9 and 184.6 at FF) | route-2b, `make check-clock` |
-| Clock skew at the port registers | at most 60 ps | core 24.0 ps, link 21.1 ps at SS | route-2b, `make check-clock` |
-| Static IR drop per rail | at most 3 % | 4.56 % VDD, 4.26 % VSS | signoff-1 |
-| Cells | about 86,000 | 92,099 after synthesis at 24 tracker entries, the smallest legal size | route-2b |
+| Setup at SS with OCV, func | WNS >= 0 | +24.8 ps at SS, +135.1 at TT, +191.9 at FF; flow at SS: core_clk +20.1 ps, link_clk +51.2 ps | signoff-3, route-4 |
+| Hold, func | >= 0 at every corner | +6.5 ps at FF, +15.9 at TT, +22.2 at SS | signoff-3 |
+| Setup and hold, shift | >= 0 | setup +127.0 ps at SS, hold +6.5 ps at FF | signoff-3 |
+| Setup and hold, capture | >= 0 | setup +24.8 ps at SS, hold +6.5 ps at FF | signoff-3 |
+| Insertion delay at the port registers | at most 380 ps | core 342.1 ps, link 268.2 ps at SS (232.1 and 178.8 at FF) | route-4, `make check-clock` |
+| Clock skew at the port registers | at most 60 ps | core 26.6 ps, link 13.8 ps at SS (28.3 and 15.1 at FF) | route-4, `make check-clock` |
+| Static IR drop per rail | at most 3 % | 3.00 % VDD (20.97 mV of 0.7 V), 2.93 % VSS (20.54 mV) | signoff-3 |
+| Cells | about 86,000 | 92,099 after synthesis at 24 tracker entries, the smallest legal size; 125,185 in the final netlist with buffers and delay cells | route-4 |
 | Tracker entries | 24 to 80 (planned 64) | 24, since 64 entries gave 111,563 cells | synth-sizing |
-| SLVT share | at most 35 % of cells | 2.7 % after synthesis, 3.8 % of the final netlist | route-2b, `make check-cells` |
-| Start utilization and outline | 60 %, about 2.7:1 | 60 % at the floorplan, core 503.1 x 186.0 um (2.70:1) | route-2b |
-| Signal layers | M1 to M7 | M2 to M7 | route-2b |
-| Router DRC | none | 0 violations | route-2b |
+| SLVT share | at most 35 % of cells | 2.7 % after synthesis, 4.0 % of the final netlist | route-4, `make check-cells` |
+| Start utilization and outline | 60 %, about 2.7:1 | 60 % at the floorplan with the scan swap counted, core 503.1 x 186.0 um (2.70:1) | route-4 |
+| Signal layers | M1 to M7 | M2 to M7 | route-4 |
+| Global route overflow | none | 0 | route-4 |
+| Router DRC | none | 0 violations | route-4 |
+| DRC and LVS of the GDS | clean | pass | signoff-3 |
 | Transmit link utilization | 100 % | 100 % | bench run workload |
 | Receive link utilization | 100 % | 100 % | bench run workload |
-| Capture pulses | exactly two per fast domain, none in shift | two at each of the 13 branch gates, none from the fast clocks in shift | route-1, `make check-capture` |
-| Scan chains | one domain each, at most 400 flops | 80 chains, 28,236 flops, longest 398 | route-1, `make check-scan` |
-| Equivalence | final netlist equal to the RTL | equivalent, 9,906 compare points; sign-off's equiv and rtl pass | `make equiv-final`, signoff-1 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20 | function checks |
-| Coverage | 90 % of lines and branches | 99.6 % of lines, 97.1 % of branches | function checks |
-| Sign-off in func, shift and capture | SIGNOFF PASS | not passed | signoff-1 |
-
-In run signoff-1 these checks passed: design, bench, coverage, size, structure, equiv,
-rtl, crossings, placement, macros, grid, power, parasitics and corners. Slack,
-electrical, IR, routing (one marker, since removed in route-2b) and the netlist
-simulations failed; the netlist simulations failed only on a power-up check of the
-testbench that judged the ports two edges into a reset from a random state, which the
-testbench now judges from the eighth edge. DRC and LVS read no GDS in that run.
+| Capture pulses | exactly two per fast domain, none in shift | two at each of the 13 branch gates, none from the fast clocks in shift | route-4, `make check-capture` |
+| Scan chains | one domain each, at most 400 flops | 80 chains, 28,236 flops, longest 398, flushed in the final netlist | route-4, `make check-scan` |
+| Four-state reset | no control output unknown, planes off and on | pass | `make check-xprop` |
+| Equivalence | final netlist equal to the RTL | equivalent; sign-off's equiv and rtl pass | route-4 `make equiv-final`, signoff-3 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent mutants (plan, section 12) | signoff-3 |
+| Coverage | 90 % of lines and branches | pass | signoff-3 |
+| Sign-off in func, shift and capture | SIGNOFF PASS | FAIL, only on the stale pending rows and the missing record; every design item passed | signoff-3 |
 
 ## Status
 
+The RTL is frozen at commit 6905531 (plan, section 12). From there on an RTL change
+needs a reason from a sign-off report, a review finding or a failing test, written in
+its commit.
+
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and review table
 (`doc/design_review.rst`), the protocol models (`make model`), the full RTL with the
-tracker at 24 entries, the testbench and reference model (all twelve runs pass), the
-constraints of all three modes, synthesis, and the flow from floorplan to GDS, with a
-scripted ECO stage and the hand-off views.
+tracker at 24 entries, the testbench and reference model, the constraints of all three
+modes, synthesis, and the flow from floorplan to GDS with every mode timed from the
+clock tree on, a scripted ECO stage and the hand-off views.
 
-Open, each in `signoff/pending` with its figure: shift-mode hold, the capture-mode path
-from the clock controller to the gate enables, scan-enable slew and port buffers, static
-IR drop, and DRC and LVS on a whole run. The locked limits give `cells = 172000`, twice
-the block's 86,000 (the die holds two copies), so the size bar is looser than the
-requirement; that is listed too.
+Open, in `signoff/pending`: the floorplan check's rule that a macro's served cells lie
+on its pin side misses at one register file (u_rx_fifo1.u_ram0, whose cells centre on
+its west edge), and the locked limits give `cells = 172000`, twice the block's 86,000
+(the die holds two copies), so the size bar is looser than the requirement.
+
+Known deviations, kept and measured (plan, sections 5.1 and 12): the macro inputs of the
+reorder banks, the row map and the FIFO register files pass a few gates after their
+registers. The sign-off command's IR analysis gives each macro its Liberty power
+plus the locked macro power, 8.83 mW for a 64x64 register file (7.83 mW from Liberty and
+1.0 mW locked) and 10.09 mW for a 256x256 SRAM (4.09 and 6.0) in run signoff-3, so the
+drop figure is pessimistic against the requirements' macro powers.
 
 ## Use
 
@@ -81,13 +90,13 @@ Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off function checks on the RTL (bench, mutants, coverage), synthesis, the flow to GDS, the early sign-off on the placed DEF, and the floorplan, routed-layout, clock, scan, capture, cell and equivalence checks |
+| `make ci` | The test command: sign-off function checks on the RTL (bench, mutants, coverage), synthesis, the flow to GDS, the early sign-off on the placed DEF, and the project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state reset and equivalence (about 30 minutes, run ci-afe9316) |
 | `make synth` | Synthesis into `build/synth/egx.v` |
 | `make flow-gds` | The flow from floorplan to the merged GDS in `build/flow/` |
 | `make handoff` | GDS, LEF in pin order, Liberty of each corner, netlist, SPEF and the SDC of each mode in `build/handoff/` |
 | `make flow-final-picture` | The layout picture of the routed design |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | The whole sign-off run on the last layout |
+| `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 173 minutes at `-j 6` (run signoff-3), most of it in the constraint audits |
 
 Each stage is redone only when the content of its inputs changes. `build/` is never
 committed; CI starts from an empty one.
