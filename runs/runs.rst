@@ -44,8 +44,8 @@ Run ci-afe9316 is ``make ci`` in a clean clone of commit afe9316 (30 minutes
 beside a sign-off run, every step passed, the floorplan check with its one
 open item), and a clean clone of commit 8456901 rebuilt route-4's final DEF,
 netlist and GDS byte for byte. Sign-off runs
-signoff-2 and signoff-3 are described in ``route_modes.rst`` and
-``signoff_whole.rst``.
+signoff-2, signoff-3 and signoff-4 (SIGNOFF PASS) are described in
+``route_modes.rst`` and ``signoff_whole.rst``.
 
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the

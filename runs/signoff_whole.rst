@@ -2,9 +2,9 @@
 .. signoff_whole.rst: whole sign-off runs on route-4's layout
 .. ----------------------------------------------------------------------------
 
-=======================================
-Run signoff-3: whole sign-off, route-4
-=======================================
+==========================================================
+Runs signoff-3 and signoff-4: whole sign-off of route-4
+==========================================================
 
 Run signoff-3 is ``signoff run signoff/egx.toml -j 6`` on the layout of run
 route-4, with the configuration and pending list of commit 3b6a44d. It took
@@ -87,3 +87,25 @@ figure is pessimistic against the requirements' macro powers. DRC ran its deck
 on 204 of the die's 1,020 windows, and 126,066 markers in 16 stock rules were
 not judged. LVS traced metal and vias to the cells' pins, since the kit has no
 LVS deck, with the macros as black boxes.
+
+Run signoff-4 is ``make signoff SIGNOFF_FLAGS="-j 4 --record"`` in a clean
+clone of commit 8456901, whose pending list holds only the floorplan item and
+the cell limit. It rebuilt route-4's layout byte for byte, passed every own
+check (the floorplan check with its open item) and ran the whole sign-off in
+about 190 minutes. It wrote ``runs/signoff.csv``, and its last lines are given
+below.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 282 s
+   PASS  electrical   19 of 19 items passed, 1418 s
+   PASS  slack        57 of 57 items passed, 1424 s
+   PASS  ir           2 of 2 items passed, 1925 s
+   PASS  drc          3 of 3 items passed, 5401 s
+   PASS  sdc          35 of 35 items passed, 11375 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS egx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: exit 0, sign-off: exit 0
+
+Its figures equal signoff-3's. The record check compares later runs with
+``runs/signoff.csv``.

@@ -15,19 +15,18 @@ and the split, credit and row map tables in the north row, the 32 link FIFO regi
 files in stacks of two facing their FIFOs' channels, and the port band along the south
 edge, which abuts the switch. It was drawn by `flow/picture.tcl` from the final DEF.
 
-**The design is not signed off yet.** In the whole sign-off run signoff-3 on route-4's
-layout every design item passed in func, shift and capture at every corner, timing, IR
-drop, DRC and LVS included. Its verdict was FAIL only because five pending rows no longer
-matched a miss (they have since been removed) and because `runs/signoff.csv`, which a run
-with `--record` writes, did not exist yet. The project's floorplan check holds one open
-item in `signoff/pending`.
+**SIGNOFF PASS.** `make signoff` in a clean checkout of commit 8456901 (run signoff-4)
+rebuilt the block to GDS, passed every project check and ended in SIGNOFF PASS in func,
+shift and capture at every corner. The project's floorplan check holds one open item in
+`signoff/pending`, and the locked cell limit is listed there as looser than the
+requirement.
 
 ## Targets and results
 
 Each figure names the run that produced it; runs are listed in `runs/runs.rst`. Route
-runs give the flow's own extracted figures. Run signoff-3 is the sign-off command's
-whole run on route-4's layout, which a clean checkout rebuilds byte for byte (DEF,
-netlist and GDS).
+runs give the flow's own extracted figures. Runs signoff-3 and signoff-4 are the sign-off command's
+whole runs on route-4's layout, which a clean checkout rebuilds byte for byte (DEF,
+netlist and GDS); signoff-4 ran under `make signoff` in such a checkout.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,7 +53,7 @@ netlist and GDS).
 | Equivalence | final netlist equal to the RTL | equivalent; sign-off's equiv and rtl pass | route-4 `make equiv-final`, signoff-3 |
 | Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent mutants (plan, section 12) | signoff-3 |
 | Coverage | 90 % of lines and branches | pass | signoff-3 |
-| Sign-off in func, shift and capture | SIGNOFF PASS | FAIL, only on the stale pending rows and the missing record; every design item passed | signoff-3 |
+| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-4 |
 
 ## Status
 
@@ -96,7 +95,7 @@ Debian's `rumur` package.
 | `make handoff` | GDS, LEF in pin order, Liberty of each corner, netlist, SPEF and the SDC of each mode in `build/handoff/` |
 | `make flow-final-picture` | The layout picture of the routed design |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 173 minutes at `-j 6` (run signoff-3), most of it in the constraint audits |
+| `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 173 minutes at `-j 6` (run signoff-3) and 190 at `-j 4` (run signoff-4), most of it in the constraint audits |
 
 Each stage is redone only when the content of its inputs changes. `build/` is never
 committed; CI starts from an empty one.
