@@ -157,13 +157,18 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
 # -----------------------------------------------------------------------------
 # Clock insertion and skew at the port registers
 # -----------------------------------------------------------------------------
-CLOCK_STAGE  ?= final
-CLOCK_LIMITS ?=
+CLOCK_STAGE   ?= final
+CLOCK_LIMITS  ?=
+CLOCK_CORNERS ?= slow typical fast
+
+# The typical corner, which the flow does not repair, is timed here only
+export TYPICAL_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
+                           $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 
 .PHONY: check-clock
 
 check-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
-	$(PYTHON) checks/clock/check_clock.py --def $(FLOW_BUILD)/$(CLOCK_STAGE).def --sdc $(SDC_FILE) \
+	CLOCK_CORNERS="$(CLOCK_CORNERS)" $(PYTHON) checks/clock/check_clock.py --def $(FLOW_BUILD)/$(CLOCK_STAGE).def --sdc $(SDC_FILE) \
 	  $(if $(filter final,$(CLOCK_STAGE)),--spef $(FLOW_BUILD)/final.spef) $(CLOCK_LIMITS)
 
 # -----------------------------------------------------------------------------

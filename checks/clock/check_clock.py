@@ -12,9 +12,10 @@ rising edge is taken. Insertion is the largest latency and skew the spread
 over the registers of one clock. The check fails over 380 ps of insertion or
 60 ps of skew, and on a register without a latency.
 
-Without --spef the wires are estimated from the placement. The views and
-corners come from the variables that flow/settings.mk exports, so the check
-is run through make:
+Without --spef the wires are estimated from the placement. Each corner of
+CLOCK_CORNERS is timed in a session of its own, side by side. The views and corners come
+from the variables that flow/settings.mk exports, so the check is run
+through make:
 
     make check-clock                         final layout, extracted
     make check-clock CLOCK_STAGE=6_cts       tree stage, estimated wires
@@ -33,25 +34,32 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 GROUPS = {"core_clk": "fab_*", "link_clk": "lnk_*"}
 
 
-def measure(args):
+def start(args, corner):
     env = dict(os.environ)
+    env["CHECK_CORNER"] = corner
     env["CHECK_DEF"] = args.def_file
     env["CHECK_SPEF"] = args.spef or ""
     env["CHECK_SDC"] = args.sdc
     env["CHECK_GROUPS"] = " ".join(f"{clock} {pattern}" for clock, pattern in GROUPS.items())
     command = [args.timer, "-no_init", "-no_splash", "-exit", os.path.join(HERE, "clock_latency.tcl")]
-    run = subprocess.run(command, env=env, capture_output=True, text=True)
+    return subprocess.Popen(command, env=env, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
+
+
+def collect(run, corner):
+    stdout, stderr = run.communicate()
     if run.returncode != 0:
-        sys.stderr.write(run.stdout[-3000:] + run.stderr[-3000:])
-        sys.exit(f"check_clock: the timer stopped with exit code {run.returncode}")
+        sys.stderr.write(stdout[-3000:] + stderr[-3000:])
+        sys.exit(f"check_clock: the timer stopped with exit code {run.returncode} at {corner}")
 
     latencies = collections.defaultdict(dict)
     missing = []
-    for line in run.stdout.splitlines():
+    for line in stdout.splitlines():
         fields = line.split()
         if len(fields) != 5 or fields[0] != "latency":
             continue
-        _, clock, corner, pin, value = fields
+        _, clock, seen, pin, value = fields
+        if seen != corner:
+            sys.exit(f"check_clock: a line of corner {seen} in the session of {corner}")
         if value == "none":
             missing.append(f"{clock} {corner} {pin}")
         else:
@@ -69,8 +77,16 @@ def main():
     parser.add_argument("--timer", default="openroad")
     args = parser.parse_args()
 
-    latencies, missing = measure(args)
-    corners = os.environ.get("CORNERS", "").split()
+    corners = os.environ.get("CLOCK_CORNERS", "").split()
+    if not corners:
+        sys.exit("check_clock: CLOCK_CORNERS names no corner")
+    latencies = collections.defaultdict(dict)
+    missing = []
+    runs = {corner: start(args, corner) for corner in corners}
+    for corner in corners:
+        found, lost = collect(runs[corner], corner)
+        latencies.update(found)
+        missing += lost
     failed = []
 
     print(f"{'clock':<10}{'corner':<8}{'registers':>10}{'min ps':>10}{'insertion ps':>14}{'skew ps':>10}")

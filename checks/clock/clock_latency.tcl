@@ -1,19 +1,18 @@
 # -----------------------------------------------------------------------------
-# clock_latency.tcl: clock latency at the port registers, per corner
+# clock_latency.tcl: clock latency at the port registers of one corner
 # -----------------------------------------------------------------------------
 
-set_thread_count $::env(NUM_CORES)
+# Three corners run side by side
+set_thread_count 4
 
-# Views
-define_corners {*}$::env(CORNERS)
+# One corner a session, so that no latency mixes the delays of two corners
+set corner $::env(CHECK_CORNER)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
 }
 read_def $::env(CHECK_DEF)
 
@@ -29,9 +28,7 @@ unset_case_analysis [get_ports test_mode]
 
 # Parasitics
 if {$::env(CHECK_SPEF) ne ""} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(CHECK_SPEF)
-  }
+  read_spef $::env(CHECK_SPEF)
 } else {
   source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -66,20 +63,18 @@ proc port_registers {pattern} {
 foreach {clock pattern} $::env(CHECK_GROUPS) {
   set pins [port_registers $pattern]
   set edge [expr {[lindex [[get_clocks $clock] waveform] 0]}]
-  foreach corner $::env(CORNERS) {
-    foreach pin $pins {
-      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-      set late ""
-      foreach line [split $text "\n"] {
-        if {[regexp "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
-          break
-        }
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set late ""
+    foreach line [split $text "\n"] {
+      if {[regexp "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
+        break
       }
-      if {$late eq ""} {
-        puts "latency $clock $corner [get_full_name $pin] none"
-      } else {
-        puts [format "latency %s %s %s %.3f" $clock $corner [get_full_name $pin] [expr {$late - $edge}]]
-      }
+    }
+    if {$late eq ""} {
+      puts "latency $clock $corner [get_full_name $pin] none"
+    } else {
+      puts [format "latency %s %s %s %.3f" $clock $corner [get_full_name $pin] [expr {$late - $edge}]]
     }
   }
 }
