@@ -11,6 +11,71 @@ file mkdir $::env(FLOW_BUILD)/reports
 # Chains are stitched by the places of the global placement, so their wires
 # do not pull at it
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# -----------------------------------------------------------------------------
+# FIFO read registers
+# -----------------------------------------------------------------------------
+# A FIFO's read register and the gates at the register files' outputs belong in
+# the channel between its two stacks, at the pins. Global placement draws some
+# of them towards the consumer, behind a stack, where the read data crosses the
+# macro above M4, so those are moved into the channel and held there while the
+# rest is placed again.
+set halo [dbu $::env(MACRO_HALO)]
+set held {}
+foreach unit {tx_fifo0 tx_fifo1 tx_fifo2 tx_fifo3 rx_fifo0 rx_fifo1 rx_fifo2 rx_fifo3} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "u_$unit.*" [$inst getName]]} {
+      lappend macros [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst]
+    }
+  }
+  set macros [lsort -integer -index 0 $macros]
+  set x0 [expr {max([lindex $macros 0 1], [lindex $macros 1 1]) + $halo}]
+  set x1 [expr {min([lindex $macros 2 0], [lindex $macros 3 0]) - $halo}]
+
+  set cells {}
+  foreach entry $macros {
+    foreach iterm [[lindex $entry 2] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if {[[$gate getMaster] isBlock]} {
+          continue
+        }
+        lappend cells $gate
+        foreach output [$gate getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach next [[$output getNet] getITerms] {
+              if {[[$next getMTerm] getName] eq "D"} {
+                lappend cells [$next getInst]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+
+  foreach inst [lsort -unique $cells] {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set inside [expr {min(max($x, $x0), $x1 - $width)}]
+    if {$inside != $x} {
+      $inst setLocation $inside $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+puts "place: [llength $held] FIFO read register cells moved into their channels"
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 source flow/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------
