@@ -94,8 +94,6 @@ proc pin_slack {pin side} {
 # -----------------------------------------------------------------------------
 set new_cells {}
 set touched   {}
-set misses    [hold_misses]
-puts "eco: [llength $misses] hold endpoints below $::env(ECO_HOLD_MARGIN) ps"
 
 # Unchanged cells stay where they are: only the delay cells are legalized
 set held {}
@@ -108,26 +106,33 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells */$::env(ECO_HOLD_CELL)]
-foreach pin $misses {
-  if {[get_pins -quiet $pin] eq ""} {
-    puts "eco: $pin is a port and gets no delay cell"
-    continue
-  }
-  set cells 0
-  while {[pin_slack $pin min] < [hold_margin $pin] && $cells < $::env(ECO_HOLD_MAX_CELLS)} {
-    set before [pin_slack $pin min]
-    set net    [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    set cell [insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0] -load_pins [get_pins $pin] \
-                -buffer_name eco_hold -net_name eco_hold_net]
-    set name [get_full_name $cell]
-    lappend new_cells $name
-    lappend touched $net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    if {[pin_slack $pin max] < 0} {
-      puts "eco: $pin setup slack [pin_slack $pin max] ps after $name; no further cell"
-      break
+
+# A delay cell takes its pin's load off the driver, which speeds up the other
+# loads of that net, so the endpoints are looked at once more after the first round.
+for {set round 1} {$round <= 2} {incr round} {
+  set misses [hold_misses]
+  puts "eco: round $round, [llength $misses] hold endpoints below $::env(ECO_HOLD_MARGIN) ps"
+  foreach pin $misses {
+    if {[get_pins -quiet $pin] eq ""} {
+      puts "eco: $pin is a port and gets no delay cell"
+      continue
     }
-    puts [format "eco: %s before %s hold %.2f -> %.2f ps" $name $pin $before [pin_slack $pin min]]
-    incr cells
+    set cells 0
+    while {[pin_slack $pin min] < [hold_margin $pin] && $cells < $::env(ECO_HOLD_MAX_CELLS)} {
+      set before [pin_slack $pin min]
+      set net    [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      set cell [insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0] \
+                  -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold_net]
+      set name [get_full_name $cell]
+      lappend new_cells $name
+      lappend touched $net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      if {[pin_slack $pin max] < 0} {
+        puts "eco: $pin setup slack [pin_slack $pin max] ps after $name; no further cell"
+        break
+      }
+      puts [format "eco: %s before %s hold %.2f -> %.2f ps" $name $pin $before [pin_slack $pin min]]
+      incr cells
+    }
   }
 }
 set_dont_use [get_lib_cells */$::env(ECO_HOLD_CELL)]
