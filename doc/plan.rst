@@ -622,6 +622,14 @@ rest forms the channels. The register files of a column take four stacks of
 Soft blockages cover only the mouths of the macro channels, and all placement
 is scripted from the data flow.
 
+The two stacks of a FIFO face the channel between them, which holds the FIFO's
+pointers, synchronizers and read register. In planes 0 and 1 the reorder
+channel lies about 35 um west of the receive FIFO's channel, because the north
+row is full and the transmit FIFO stays over its pins. Global placement then
+draws part of the read register behind the west stack, so the placement stage
+moves the read registers and the gates at the register files' outputs into
+their channels, holds them there and places the rest again (run route-5b).
+
 10.3 Pin order
 --------------
 
