@@ -69,4 +69,12 @@ In route-5b every own check passed, the floorplan check with no open item:
 gates, SLVT 3.6 % of the cells, the four-state simulation and equivalence of
 the final netlist. The clock check of that build timed the slow and fast
 corners in one session and gave core_clk 332.1 ps of insertion and 23.5 ps of
-skew at SS, link_clk 275.0 ps and 18.3 ps.
+skew at SS, link_clk 275.0 ps and 18.3 ps. The setup figures in the table
+are the ECO stage's; the final stage's extraction of route-5b gives
+core_clk +21.95 ps and link_clk +83.95 ps.
+
+A clean clone of commit ffc6d64 rebuilt the same figures under ``make
+signoff`` (run signoff-5, ``signoff_channels.rst``), where the clock check
+timed each corner in a session of its own: core_clk 332.1, 259.2 and
+222.0 ps of insertion with 23.5, 21.7 and 21.6 ps of skew at SS, TT and FF,
+link_clk 275.0, 213.8 and 180.9 ps with 18.3, 17.2 and 16.2 ps.

@@ -27,6 +27,12 @@ synth-regs     synthesis    n/a        n/a         n/a       n/a       n/a    n/
 route-3        GDS          +9.76 ps   0           n.r.      >= 0      0      n.r.      not recorded
 route-4        GDS          +20.1 ps   0           +51.2 ps  +10.0 ps  0      0         59,224 (63 %)
 ci-afe9316     GDS          +20.1 ps   0           +51.2 ps  +10.0 ps  0      0         59,224 (63 %)
+place-chan-a   placement    -109.4 ps  -3.33 ns    -8.2 ps   n.r.      n/a    n.r.      57,718 (n.r.)
+place-chan-b   placement    -44.8 ps   -0.37 ns    -25.5 ps  n.r.      n/a    n.r.      not recorded
+place-chan-c   placement    -24.8 ps   -0.04 ns    +21.5 ps  n.r.      n/a    0         57,586 (n.r.)
+route-5        GDS          +21.95 ps  0           +83.95    +3.95 ps  0      0         59,244 (63 %)
+route-5b       GDS          +22.08 ps  0           +83.93    +10.02    0      0         59,244 (63 %)
+ci-ffc6d64     GDS          +22.08 ps  0           +83.93    +10.02    0      0         59,244 (63 %)
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
@@ -47,11 +53,24 @@ netlist and GDS byte for byte. Sign-off runs
 signoff-2, signoff-3 and signoff-4 (SIGNOFF PASS) are described in
 ``route_modes.rst`` and ``signoff_whole.rst``.
 
+Runs place-chan-a to route-5b hold the FIFO read registers in their channels
+(``route_fifo_channels.rst``); the placement rows give the placement stage's
+figures, and place-chan-c's overflow is that of its congestion report. For
+route-5 and route-5b the table gives the ECO stage's figures; the final
+stage's extraction of route-5b gives core_clk +21.95 ps and link_clk
++83.95 ps. Run ci-ffc6d64 is ``.ci/run`` in a clean clone of commit ffc6d64
+(31 minutes beside a sign-off run, every step passed); its final DEF,
+netlist and GDS equal byte for byte those that run signoff-5 built from
+another clean clone of the same commit, and that build's figures equal
+route-5b's (207 ECO cells, 125,945 cells).
+
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
 first round of RTL timing fixes and the FIFO stacks facing their channels),
 ``route_first.rst`` (the first routed layout and GDS), ``route_eco.rst`` (the
 ECO stage and the credit macro gap), ``signoff_first.rst`` (the first whole
 sign-off run), ``route_modes.rst`` (test modes in the flow, the scan clock
-tree and the macro straps), ``signoff_whole.rst`` (the whole sign-off run on
-route-4).
+tree and the macro straps), ``signoff_whole.rst`` (the whole sign-off runs on
+route-4), ``route_fifo_channels.rst`` (the FIFO read registers held in their
+channels) and ``signoff_channels.rst`` (the whole sign-off run on route-5b's
+layout).
