@@ -11,6 +11,7 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 [power]
+corner   = "SS"
 macro_mw = { fakeram7_256x256 = 6.0, fakeram_256x128 = 3.0, fakeram_256x64 = 1.5, fakeregfile_64x64 = 1.0 }
 
 [timing]
@@ -74,3 +75,8 @@ min    = 100
 [[goal]]
 figure = "bench_rx_link_util_pct"
 min    = 100
+
+# Outline at RTL freeze: 60 % start utilization in a 2.7:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max    = 97000
