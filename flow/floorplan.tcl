@@ -10,12 +10,21 @@ link_design egx
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Core size from the netlist
+# Outline: fixed numbers from the settings, not derived from the netlist
 # -----------------------------------------------------------------------------
 proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+lassign $::env(DIE_AREA)  die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+initialize_floorplan \
+  -die_area  [list $die_x0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site $::env(PLACE_SITE)
+
+# Start utilization of this netlist in the fixed core, for the log. Scan flops
+# are swapped in later, so their growth is counted now.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,8 +35,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-
-# Scan flops are swapped in later, so their growth is counted now
 set scan_growth 0.0
 set db [ord::get_db]
 foreach inst [scan_candidates] {
@@ -35,26 +42,12 @@ foreach inst [scan_candidates] {
   set twin   [$db findMaster [scan_twin [$master getName]]]
   set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
 }
-
-set core_area [expr {($cell_area + $scan_growth + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set row_height 0.27
-set site_width 0.054
-set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.2f:1)" \
-  $core_width $core_height [expr {$core_width / $core_height}]]
-
-set margin $::env(CORE_MARGIN)
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
-initialize_floorplan \
-  -die_area  [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
-  -core_area [list $margin $margin $core_x1 $core_y1] \
-  -site $::env(PLACE_SITE)
+puts [format "floorplan: core %.3f x %.3f um, start utilization %.1f %%" \
+  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_area}]]
 source $::env(MAKE_TRACKS)
 
 # -----------------------------------------------------------------------------
@@ -83,7 +76,7 @@ foreach inst [$block getInsts] {
 close $handle
 
 set macro_script $::env(FLOW_BUILD)/macros.tcl
-exec python3 flow/macro_place.py $macro_list $margin $margin $core_x1 $core_y1 > $macro_script
+exec python3 flow/macro_place.py $macro_list $core_x0 $core_y0 $core_x1 $core_y1 > $macro_script
 source $macro_script
 
 # -----------------------------------------------------------------------------

@@ -21,12 +21,13 @@ export NUM_CORES          = 8
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# CORE_ASPECT_RATIO is height over width, as in OpenROAD
-export CORE_UTILIZATION   = 60
-export CORE_ASPECT_RATIO  = 0.370
-
-# A margin of whole rows keeps the rows in step with the M2 track pattern
-export CORE_MARGIN        = 2.16
+# The outline is fixed at the RTL freeze: the chip floorplan, the switch's pin
+# edge and the LEF depend on it. It was sized from the netlist of the frozen
+# RTL at 60 % start utilization in a 2.7:1 core (plan, section 10.1), with a
+# margin of whole rows that keeps the rows in step with the M2 track pattern.
+# DIE_AREA and CORE_AREA are x0 y0 x1 y1 in um, as in OpenROAD.
+export DIE_AREA           = 0 0 507.384 190.350
+export CORE_AREA          = 2.160 2.160 505.224 188.190
 export PORT_BAND          = 16
 export LOGIC_BAND_MIN     = 20
 export MACRO_HALO         = 2.0

@@ -14,6 +14,13 @@ one south pin moved out of order:
     open(sys.argv[2], 'w').write(re.sub(r'(- lnk_tx0_data\\[0\\] .*?FIXED \\( )\\d+',
     r'\\g<1>400000', text, count=1, flags=re.S))" PLACED.def /tmp/moved.def
     check_floorplan.py --def /tmp/moved.def ...   # FAIL south edge: pin order
+
+and on a placed DEF whose die or first row leaves the fixed outline:
+
+    sed 's/^DIEAREA.*/DIEAREA ( 0 0 ) ( 508000 190350 ) ;/' PLACED.def > /tmp/die.def
+    check_floorplan.py --def /tmp/die.def ...     # FAIL die ... is the fixed outline
+    sed 's/^\(ROW ROW_0 .* DO\) 9316/\1 9400/' PLACED.def > /tmp/row.def
+    check_floorplan.py --def /tmp/row.def ...     # FAIL rows span ... the fixed core
 """
 import argparse
 import fnmatch
@@ -27,6 +34,7 @@ import pin_order  # noqa: E402
 
 UTILIZATION_RANGE = (57.0, 68.0)
 ASPECT_RANGE = (2.5, 2.9)
+ROW_HEIGHT = 0.27
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 NORTH_PREFIXES = ("reg_clk", "scan_clk", "rst_", "test_mode", "scan_en", "occ_start",
                   "scan_in", "scan_out", "csr_")
@@ -136,6 +144,10 @@ def read_def(path):
             head = words[0]
             if head == "UNITS":
                 design["dbu"] = float(words[3])
+            elif head == "ROW":
+                # ROW name site x y orient DO nx BY ny STEP sx sy ;
+                design.setdefault("rows", []).append(
+                    (float(words[3]), float(words[4]), int(words[7]), float(words[11])))
             elif head == "DIEAREA":
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
                 design["die"] = numbers[:4]
@@ -208,17 +220,31 @@ def overlaps(first, second):
 # Checks
 # -----------------------------------------------------------------------------
 def check_outline(design, cells, settings, result):
+    """Holds the die and the rows to the fixed outline of the settings."""
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
-    margin = float(settings["CORE_MARGIN"])
-    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    fixed_die = [float(value) for value in settings["DIE_AREA"].split()]
+    fixed_core = [float(value) for value in settings["CORE_AREA"].split()]
+    if len(fixed_die) != 4 or len(fixed_core) != 4:
+        raise ValueError("DIE_AREA and CORE_AREA need four numbers each")
+    tolerance = 1.0 / dbu
+    result.check(all(abs(a - b) <= tolerance for a, b in zip(die, fixed_die)),
+                 f"die {format_box(die)} is the fixed outline {format_box(fixed_die)}")
+
+    rows = design.get("rows")
+    if not rows:
+        raise ValueError("no ROW statements in the DEF")
+    rows_box = [min(x for x, _, _, _ in rows) / dbu,
+                min(y for _, y, _, _ in rows) / dbu,
+                max(x + count * step for x, _, count, step in rows) / dbu,
+                max(y for _, y, _, _ in rows) / dbu + ROW_HEIGHT]
+    result.check(all(abs(a - b) <= tolerance for a, b in zip(rows_box, fixed_core)),
+                 f"rows span {format_box(rows_box)}, the fixed core {format_box(fixed_core)}")
+    core = fixed_core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     result.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                  f"core aspect {aspect:.2f}:1, long edge south (target about 2.7:1)")
-
-    target = float(settings["CORE_UTILIZATION"])
-    result.check(abs(target - 60.0) <= 2.0, f"start utilization setting {target:.0f} % (target 60 %)")
 
     used = 0.0
     for component in design["components"].values():
@@ -230,8 +256,12 @@ def check_outline(design, cells, settings, result):
     utilization = 100.0 * used / core_area
     result.check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
                  f"placed utilization {utilization:.1f} % within {UTILIZATION_RANGE} "
-                 f"(60 % at start, plus taps and repair)")
+                 f"(60 % at the freeze, plus taps and repair)")
     return core
+
+
+def format_box(box):
+    return "(" + " ".join(f"{value:.3f}" for value in box) + ")"
 
 
 def check_macros(design, cells, settings, core, result):
