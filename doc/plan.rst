@@ -136,7 +136,14 @@ Static IR drop                           at most 3 % per rail
 Signal layers                            M1 to M7
 Link utilization, transmit and receive   100 % (tx_link_util_pct, rx_link_util_pct)
 Scan chains                              at most 400 flops, one domain each
+Synthesized cells                        about 86,000 (estimate), at most 172,000
+Die area                                 at most 97,000 um2, outline fixed at the RTL freeze
 ======================================== ==========================================
+
+The cell count of the requirements is an estimate, not a bound. The locked
+limits cap the synthesized count at 172,000, twice the estimate, because
+synthesis settings alone can move the count by about half; synthesis gives
+92,099 cells at 24 tracker entries (section 3.1).
 
 3. Tracker and grant path
 =========================
@@ -571,10 +578,10 @@ to the output register.
 
 The die is a rectangle of about 2.7:1 with its long edge south, sized for 60 %
 utilization at the start, with the macros counted in the utilized area. The
-plan estimated 15,000 um2 of cells after scan. The floorplan script derives the
-outline again from each synthesized netlist, adding the area that the scan flop
-swap will take, and the table below gives the derivation for the first
-synthesis at 24 tracker entries (run place-24).
+plan estimated 15,000 um2 of cells after scan. Until the RTL freeze the
+floorplan script derived the outline from each synthesized netlist, adding the
+area that the scan flop swap will take. The table below is the record of that
+derivation, for the first synthesis at 24 tracker entries (run place-24).
 
 ================================ ============================= ==============
 Quantity                         Derivation                    Value
@@ -588,8 +595,28 @@ Core width                       2.7 x 185                     about 499 um
 Core as placed                   snapped to rows and sites     499.4 x 184.7 um
 ================================ ============================= ==============
 
-The floorplan script snaps the core to the placement rows (0.27 um) and sites
-(0.054 um). Later netlists move the outline by a few um with their cell area.
+The script snapped the core to the placement rows (0.27 um) and sites
+(0.054 um). Later netlists moved the outline by a few um with their cell area.
+
+Since the RTL freeze the outline is fixed, because the chip floorplan, the
+switch's pin edge and the LEF depend on it. The settings hold the outline that
+the frozen netlist gave in run signoff-5 as numbers, and the floorplan script
+no longer derives it:
+
+================================ ============================================
+Item                             Value
+================================ ============================================
+Die                              (0, 0) to (507.384, 190.350) um, 96,581 um2
+Core                             (2.160, 2.160) to (505.224, 188.190) um,
+                                 503.064 x 186.030 um, 2.70:1
+Margin                           2.16 um, eight rows, on every side
+================================ ============================================
+
+The floorplan script logs the start utilization of the netlist in this core.
+In run signoff-5 the placed design filled 61.5 % of it, and the final layout
+63.3 %. The floorplan check holds the placed die and
+the span of the rows to these numbers, and the locked limits cap the die area at
+97,000 um2.
 
 10.2 Bands and columns
 ----------------------
