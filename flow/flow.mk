@@ -174,23 +174,47 @@ check-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-HANDOFF_DIR ?= $(BUILD)/handoff
-MODES        = func shift capture
+HANDOFF_DIR    ?= $(BUILD)/handoff
+MODES           = func shift capture
+HANDOFF_CLOCKS  = core_clk link_clk reg_clk scan_clk
+CHAIN_TABLE     = $(PYTHON) flow/chain_table.py --netlist $(FLOW_BUILD)/final.v \
+                  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --chains $(FLOW_BUILD)/scan_chains.txt
 
 .PHONY: handoff
 
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/lef_order.py
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/lef_order.py flow/chain_table.py
 	@mkdir -p $(HANDOFF_DIR)/sdc $(FLOW_BUILD)/logs
 	$(foreach corner,$(CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
 	  -log $(FLOW_BUILD)/logs/handoff_$(corner).log flow/handoff.tcl &&) true
 	$(PYTHON) flow/lef_order.py $(FLOW_BUILD)/final.abstract.lef $(FLOW_BUILD)/pin_order.txt \
-	  $(HANDOFF_DIR)/egx.lef core_clk link_clk reg_clk scan_clk
+	  $(HANDOFF_DIR)/egx.lef $(HANDOFF_CLOCKS)
+	$(CHAIN_TABLE) --csv $(HANDOFF_DIR)/egx_scan_chains.csv --txt $(HANDOFF_DIR)/egx_scan_chains.txt
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/egx.gds
 	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/egx.v
 	@# The kit has one set of extraction rules, so the corners share one SPEF
 	$(foreach corner,$(CORNERS),cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/egx_$(corner).spef &&) true
 	cp $(foreach mode,$(MODES),constraints/egx_$(mode).sdc) $(wildcard constraints/*.tcl) $(HANDOFF_DIR)/sdc/
 	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+
+# -----------------------------------------------------------------------------
+# Check of the hand-off views
+# -----------------------------------------------------------------------------
+# It reads what make handoff left and rebuilds nothing. The chain table is
+# traced again and must equal the hand-off copy, so a table from an older
+# netlist fails.
+HANDOFF_CHECK_DIR ?= $(BUILD)/checks/handoff
+
+.PHONY: check-handoff-views
+
+check-handoff-views: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(PYTHON) checks/handoff/check_lef_order.py --lef $(HANDOFF_DIR)/egx.lef \
+	  --order $(FLOW_BUILD)/pin_order.txt --netlist $(HANDOFF_DIR)/egx.v \
+	  --def $(FLOW_BUILD)/final.def --clocks $(HANDOFF_CLOCKS)
+	$(CHAIN_TABLE) --csv $(HANDOFF_CHECK_DIR)/egx_scan_chains.csv \
+	  --txt $(HANDOFF_CHECK_DIR)/egx_scan_chains.txt
+	cmp $(HANDOFF_CHECK_DIR)/egx_scan_chains.csv $(HANDOFF_DIR)/egx_scan_chains.csv
+	cmp $(HANDOFF_CHECK_DIR)/egx_scan_chains.txt $(HANDOFF_DIR)/egx_scan_chains.txt
 
 # -----------------------------------------------------------------------------
 # Gate of the routed flow
