@@ -182,7 +182,9 @@ CHAIN_TABLE     = $(PYTHON) flow/chain_table.py --netlist $(FLOW_BUILD)/final.v 
 
 .PHONY: handoff
 
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/lef_order.py flow/chain_table.py
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl \
+         flow/lef_order.py flow/chain_table.py $(foreach mode,$(MODES),constraints/egx_$(mode).sdc) \
+         $(wildcard constraints/*.tcl)
 	@mkdir -p $(HANDOFF_DIR)/sdc $(FLOW_BUILD)/logs
 	$(foreach corner,$(CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
 	  -log $(FLOW_BUILD)/logs/handoff_$(corner).log flow/handoff.tcl &&) true
@@ -193,7 +195,9 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/l
 	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/egx.v
 	@# The kit has one set of extraction rules, so the corners share one SPEF
 	$(foreach corner,$(CORNERS),cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/egx_$(corner).spef &&) true
-	cp $(foreach mode,$(MODES),constraints/egx_$(mode).sdc) $(wildcard constraints/*.tcl) $(HANDOFF_DIR)/sdc/
+	@rm -f $(HANDOFF_DIR)/sdc/*.tcl
+	$(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
+	  -log $(FLOW_BUILD)/logs/handoff_sdc_$(mode).log flow/handoff_sdc.tcl &&) true
 	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
 
 # -----------------------------------------------------------------------------
@@ -215,6 +219,19 @@ check-handoff-views: $(FLOW_BUILD)/final.odb
 	  --txt $(HANDOFF_CHECK_DIR)/egx_scan_chains.txt
 	cmp $(HANDOFF_CHECK_DIR)/egx_scan_chains.csv $(HANDOFF_DIR)/egx_scan_chains.csv
 	cmp $(HANDOFF_CHECK_DIR)/egx_scan_chains.txt $(HANDOFF_DIR)/egx_scan_chains.txt
+
+# Each mode's hand-off SDC is read in a fresh session of the plain timer with
+# the hand-off netlist and SPEF alone, at SS and FF. The sign-off figures are
+# set beside the check's when a sign-off report exists.
+HANDOFF_SDC_ARGS ?=
+SIGNOFF_REPORT   ?= $(BUILD)/signoff/egx/report.json
+
+.PHONY: check-handoff-sdc
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECK_DIR)/sdc
+	$(PYTHON) checks/handoff/check_handoff_sdc.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/sdc \
+	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) $(HANDOFF_SDC_ARGS)
 
 # -----------------------------------------------------------------------------
 # Gate of the routed flow
