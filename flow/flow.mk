@@ -25,7 +25,7 @@ COMMON    = flow/settings.mk flow/common.tcl
 FLOORPLAN_INPUTS = $(COMMON) $(NETLIST) flow/floorplan.tcl flow/scan_rules.tcl flow/macro_place.py \
                    flow/pin_order.py
 PINS_INPUTS      = $(COMMON) $(FLOW_BUILD)/1_floorplan.odb flow/pins.tcl flow/pin_order.py
-PDN_INPUTS       = $(COMMON) $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl
+PDN_INPUTS       = $(COMMON) $(FLOW_BUILD)/2_pins.odb flow/pdn.tcl flow/pdn_grid.tcl
 SCAN_INPUTS      = $(COMMON) $(FLOW_BUILD)/3_pdn.odb $(SDC_FILE) flow/scan_swap.tcl flow/scan_rules.tcl
 PLACE_INPUTS     = $(COMMON) $(FLOW_BUILD)/4_scan.odb $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl \
                    flow/scan_chains.py
