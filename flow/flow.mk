@@ -7,6 +7,7 @@ include flow/settings.mk
 # PNR, the layout tool's command, comes from the tool include
 BUILD      ?= build
 VIEWER     ?= openroad
+IR_SOLVER  ?= openroad
 SCALE      ?= convert
 PYTHON     ?= python3
 NETLIST    ?= $(BUILD)/synth/egx.v
@@ -199,6 +200,39 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/h
 	$(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
 	  -log $(FLOW_BUILD)/logs/handoff_sdc_$(mode).log flow/handoff_sdc.tcl &&) true
 	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+
+# -----------------------------------------------------------------------------
+# Static drop probe
+# -----------------------------------------------------------------------------
+# Repeats the sign-off IR analysis of one run (IR_PROBE_RUN, which holds the
+# exported layout and the instance power) outside the sign-off, with the grid
+# of the current settings rebuilt on that placement when IR_PROBE_REGRID = 1,
+# so that a grid can be judged before it is routed. The figures of a routed
+# layout are the sign-off's, never the probe's.
+IR_PROBE_RUN    ?= $(BUILD)/signoff/egx
+IR_PROBE_OUT    ?= $(BUILD)/ir_probe
+IR_PROBE_REGRID ?= 0
+IR_PROBE_NETS   ?= VDD VSS
+
+# The sign-off's SS supply, and ohms a square and a cut from the kit's
+# setRC.tcl (resistance a um times the minimum width), M8 and M9 as M7
+IR_PROBE_VOLTS   = 0.63
+IR_PROBE_OHMS    = M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 \
+                   M5 0.463 V5 11.8 M6 0.380 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+IR_PROBE_MW      = $(shell $(PYTHON) -c "import tomllib; limits = tomllib.load(open('signoff/egx.limits.toml', 'rb')); \
+                   print(' '.join(f'{name} {mw}' for name, mw in limits['power']['macro_mw'].items()))")
+
+.PHONY: ir-probe
+
+ir-probe: flow/ir_probe.tcl flow/pdn_grid.tcl
+	@mkdir -p $(IR_PROBE_OUT)
+	$(foreach net,$(IR_PROBE_NETS),IR_PROBE_NET=$(net) IR_PROBE_ODB=$(IR_PROBE_RUN)/layout/final.odb \
+	  IR_PROBE_POWER=$(IR_PROBE_RUN)/power/instances.tsv IR_PROBE_OUT=$(IR_PROBE_OUT) \
+	  IR_PROBE_REGRID=$(IR_PROBE_REGRID) IR_PROBE_MW="$(IR_PROBE_MW)" IR_PROBE_OHMS="$(IR_PROBE_OHMS)" \
+	  IR_PROBE_VOLTS=$(IR_PROBE_VOLTS) \
+	  $(IR_SOLVER) -no_splash -no_init -exit flow/ir_probe.tcl > $(IR_PROBE_OUT)/$(net).log 2>&1 &&) true
+	@grep -h "Worstcase IR drop" $(IR_PROBE_OUT)/*.log
+	$(foreach net,$(IR_PROBE_NETS),$(PYTHON) flow/ir_layers.py $(IR_PROBE_OUT) $(net) $(IR_PROBE_VOLTS) &&) true
 
 # -----------------------------------------------------------------------------
 # Check of the hand-off views
