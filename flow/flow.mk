@@ -178,16 +178,19 @@ check-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 HANDOFF_DIR    ?= $(BUILD)/handoff
 MODES           = func shift capture
 HANDOFF_CLOCKS  = core_clk link_clk reg_clk scan_clk
+HANDOFF_CORNERS = slow typical fast
 CHAIN_TABLE     = $(PYTHON) flow/chain_table.py --netlist $(FLOW_BUILD)/final.v \
                   --lef $(SC_LEF) $(ADDITIONAL_LEFS) --chains $(FLOW_BUILD)/scan_chains.txt
 
 .PHONY: handoff
 
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl \
+handoff: $(HANDOFF_DIR)/views.done
+
+$(HANDOFF_DIR)/views.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl \
          flow/lef_order.py flow/chain_table.py $(foreach mode,$(MODES),constraints/egx_$(mode).sdc) \
-         $(wildcard constraints/*.tcl)
+         $(wildcard constraints/*.tcl) flow/settings.mk
 	@mkdir -p $(HANDOFF_DIR)/sdc $(FLOW_BUILD)/logs
-	$(foreach corner,$(CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
 	  -log $(FLOW_BUILD)/logs/handoff_$(corner).log flow/handoff.tcl &&) true
 	$(PYTHON) flow/lef_order.py $(FLOW_BUILD)/final.abstract.lef $(FLOW_BUILD)/pin_order.txt \
 	  $(HANDOFF_DIR)/egx.lef $(HANDOFF_CLOCKS)
@@ -195,11 +198,12 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/h
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/egx.gds
 	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/egx.v
 	@# The kit has one set of extraction rules, so the corners share one SPEF
-	$(foreach corner,$(CORNERS),cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/egx_$(corner).spef &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/egx_$(corner).spef &&) true
 	@rm -f $(HANDOFF_DIR)/sdc/*.tcl
 	$(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
 	  -log $(FLOW_BUILD)/logs/handoff_sdc_$(mode).log flow/handoff_sdc.tcl &&) true
 	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+	touch $@
 
 # -----------------------------------------------------------------------------
 # Static drop probe
@@ -237,14 +241,14 @@ ir-probe: flow/ir_probe.tcl flow/pdn_grid.tcl
 # -----------------------------------------------------------------------------
 # Check of the hand-off views
 # -----------------------------------------------------------------------------
-# It reads what make handoff left and rebuilds nothing. The chain table is
-# traced again and must equal the hand-off copy, so a table from an older
-# netlist fails.
+# The views are built first when they are older than the final layout. The
+# chain table is traced again and must equal the hand-off copy, so a table
+# from an older netlist fails.
 HANDOFF_CHECK_DIR ?= $(BUILD)/checks/handoff
 
 .PHONY: check-handoff-views
 
-check-handoff-views: $(FLOW_BUILD)/final.odb
+check-handoff-views: $(HANDOFF_DIR)/views.done
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	$(PYTHON) checks/handoff/check_lef_order.py --lef $(HANDOFF_DIR)/egx.lef \
 	  --order $(FLOW_BUILD)/pin_order.txt --netlist $(HANDOFF_DIR)/egx.v \
@@ -262,7 +266,7 @@ SIGNOFF_REPORT   ?= $(BUILD)/signoff/egx/report.json
 
 .PHONY: check-handoff-sdc
 
-check-handoff-sdc:
+check-handoff-sdc: $(HANDOFF_DIR)/views.done
 	@mkdir -p $(HANDOFF_CHECK_DIR)/sdc
 	$(PYTHON) checks/handoff/check_handoff_sdc.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/sdc \
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) $(HANDOFF_SDC_ARGS)
