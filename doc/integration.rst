@@ -5,36 +5,81 @@ Gaugeglass-EGX integration notes
 1. Block
 ========
 
-``egx`` is a flat ASAP7 hard block of about 500 by 188 um with its long edge
-south, and two copies sit on every die. Each copy abuts the endpoint's on-die
-switch with its south edge. The switch carries both fabric streams and all four
-link planes, so every wide port sits on the south edge in the switch's pin
-order. The register port, the register and scan clocks, the resets and the test
-pins are on the north edge. The pin order, outline and budgets are derived in
-the plan, and the behaviour at every port is given in the interface
-specification.
+``egx`` is a flat ASAP7 hard block with its long edge south, and two copies
+sit on every die. Each copy abuts the endpoint's on-die switch with its south
+edge. The switch carries both fabric streams and all four link planes, so every
+wide port sits on the south edge in the switch's pin order. The register port,
+the register and scan clocks, the resets and the test pins are on the north
+edge. The pin order, outline and budgets are derived in the plan, and the
+behaviour at every port is given in the interface specification. The figures
+below are those of release 1.0 (README).
 
 2. Views
 ========
 
-The views handed over for each copy are listed below. They are all built by the
-repository's Makefile from one clean build.
+The views handed over for each copy are listed below. ``make handoff`` writes
+them into ``build/handoff`` from one clean build, and ``make
+check-handoff-views check-handoff-sdc`` checks them.
 
-============== ==================================================================
-View           Contents
-============== ==================================================================
-GDS            full layout, cells and macros merged
-LEF            abstract with the outline and the pins in the switch's pin
-               order
-Liberty        timing model of the block at the SS (0.63 V, 100 C) and FF
-               corners
-Netlist        routed Verilog netlist with the scan chains stitched
-SPEF           extracted parasitics at each corner
-SDC            one constraint file for each mode (func, shift, capture)
-============== ==================================================================
+==================================== =================================================
+File                                 Contents
+==================================== =================================================
+``egx.gds``                          full layout, cells merged, macros as the kit's
+                                     abstracts
+``egx.lef``                          abstract with the outline, the supply mesh as
+                                     pins and the signal pins in the switch's pin
+                                     order
+``egx_slow.lib``                     timing model at SS (0.63 V, 100 C)
+``egx_typical.lib``                  timing model at TT (0.7 V, 25 C)
+``egx_fast.lib``                     timing model at FF (0.77 V, 0 C)
+``egx.v``                            routed Verilog netlist with the scan chains
+                                     stitched
+``egx_slow.spef``                    extracted parasitics of the routed layout, one
+``egx_typical.spef``                 copy for each corner
+``egx_fast.spef``
+``sdc/egx_func.sdc``                 functional mode constraints
+``sdc/egx_shift.sdc``                scan shift constraints
+``sdc/egx_capture.sdc``              at-speed capture constraints
+``egx_scan_chains.txt``, ``.csv``    scan chain table (section 7)
+==================================== =================================================
+
+The kit has one set of extraction rules, so the three SPEF files are equal.
+Each Liberty view is written in a session of its own, from constraints without
+a driving cell on the clock ports, so that no corner's delays leak into
+another's and no driver is counted into the arcs. The timing model leaves out
+path exceptions that name a -through or -to point, so it can be tighter than
+the block's own timing.
+
+The SDC files are plain SDC in ps and fF, written from the sign-off
+constraints on the final database (``flow/handoff_sdc.tcl``). Each one reads in
+a timer with the netlist, one SPEF and the kit's Liberty alone. They name leaf
+pins of ``egx.v`` in two places. The clock test muxes are held by case
+analysis on their pins, because their select comes from a flop of the clock
+controller. In func, test_mode is held low at the 18 pins where its constant
+leaves the enable logic of the five always-open branch gates, not at the port,
+because OpenSTA drops the clock behind an integrated clock gate whose enable is
+held constant. Every other pin keeps the value that test_mode = 0 gives it. A
+timer that propagates the clock through such a gate may hold test_mode at the
+port instead.
 
 3. Placement
 ============
+
+The outline is fixed since the RTL freeze, and the LEF gives it. The table below
+lists it.
+
+==================== ================================================
+Item                 Value
+==================== ================================================
+Die                  507.384 x 190.350 um (96,581 um2), origin at its
+                     south-west corner
+Core                 (2.160, 2.160) to (505.224, 188.190) um
+South edge           4,170 pins on M3, M5 and M7: fabric and link
+                     ports of the four plane columns, core_clk and
+                     link_clk at the centre
+North edge           247 pins on M5 and M7: register port, reg_clk,
+                     scan_clk, resets, test pins and scan ports
+==================== ================================================
 
 Each copy is placed R0, with its south edge against the switch's port edge so
 that pin k of the block meets pin k of the switch. A mirrored copy would
@@ -46,15 +91,29 @@ across it.
 =========
 
 The block has one supply (``VDD``) and one ground (``VSS``). Both are brought
-out as the M8 and M9 mesh, which the chip grid connects to from above. Inside
-the block the grid descends through M7, M6 and M5 straps to the M1 and M2 rails
-and the macros' M4 rails.
+out as an M8 and M9 mesh of 1.6 um straps at 10.8 um pitch over the whole
+block, which the chip grid connects to from above on M9. Inside the block the
+grid descends through M7, M6 and M5 straps to the M1 and M2 rails and the
+macros' M4 rails, with extra M7 straps over every register file.
 
-The static IR drop limit of 3 % per rail is shared between the block and the
-chip. The block keeps its own drop, from its M9 pins to the cell rails, within
-2 % (12.6 mV at 0.63 V). The chip grid must deliver each rail to the block's M9
-pins within the other 1 % (6.3 mV). The block's drop is computed with the SRAM
-powers of the plan (6, 3, 1.5 and 1 mW per macro type), which are assumptions.
+The static IR drop limit of 3 % per rail at SS (18.9 mV of 0.63 V) is shared
+between the block and the chip. The block keeps its own drop, from its M9 pins
+to the cell rails, within 2 % (12.6 mV). The chip grid must deliver each rail
+to the block's M9 pins within the other 1 % (6.3 mV). The block's figures are
+given below.
+
+==================== ============= ============= ============
+Rail                 Drop at SS    Share         Worst place
+==================== ============= ============= ============
+VDD                  9.3 mV        1.47 %        port band
+VSS                  10.8 mV       1.71 %        port band
+==================== ============= ============= ============
+
+The block draws 482 mW at SS on the testbench's sustained workload. The
+sign-off analysis feeds each rail at all of the block's M9 pins as ideal
+sources and gives each macro its own Liberty power plus the locked macro power
+(6, 3, 1.5 and 1 mW per macro type), which makes 417 mW of macro power. The
+macros' Liberty views are typical-only, so the drop is an estimate (section 8).
 
 5. Clocks and resets
 ====================
@@ -72,63 +131,98 @@ scan_clk  tester, shift only       100 MHz           300 ps
 ========= ======================== ================= ===================
 
 ``core_clk`` and ``link_clk`` enter at the centre of the south edge. Their
-insertion delay inside the block is at most 380 ps, clock controller included,
-with at most 60 ps of skew at the port registers. The switch's port flops must
-be clocked with the same insertion delay, so that the port budgets below hold
-between the two blocks.
+insertion delay at the port registers, clock controller included, and the
+skew among those registers are given below for each corner. The switch's port
+flops must be clocked with the same insertion delay, so that the port budgets
+of section 6 hold between the two blocks.
 
-Each reset is active low, asserted asynchronously and released synchronously
-inside the block. ``rst_link_n`` must be shared with the link partner, which
-resets its own link state and credits at the same time. The switch and the
-peers must keep the link partner rules of the interface specification (section
-3.6). In particular, no peer may grant to a copy whose core side is down. A
-reset must be held for the minimum width given in the interface specification
-(section 8), with its clock running.
+========= ======= ================ ============
+Clock     Corner  Insertion delay  Skew
+========= ======= ================ ============
+core_clk  SS      342.6 ps         23.7 ps
+core_clk  TT      264.9 ps         22.2 ps
+core_clk  FF      224.0 ps         22.1 ps
+link_clk  SS      271.5 ps         17.1 ps
+link_clk  TT      211.6 ps         15.6 ps
+link_clk  FF      179.7 ps         14.9 ps
+========= ======= ================ ============
+
+The limits are 380 ps of insertion delay and 60 ps of skew. Each reset is
+active low, asserted asynchronously and released synchronously inside the
+block. ``rst_link_n`` must be shared with the link partner, which resets its
+own link state and credits at the same time. A reset must be held for the
+minimum width given in the interface specification (section 8), with its
+clock running.
+
+The switch and the peers must keep the link partner rules of the interface
+specification (section 3.6). In particular, every peer grants in the one
+common order of transfer, chunk and device, grants at most one transfer ahead,
+and never grants to a copy whose core side is down.
 
 6. Port timing
 ==============
 
-The port budgets are given against the mean clock arrival at the block's port
-registers. The external input and output delays below are what the switch and
-the register master may use, and they are the delays in the block's
-constraints.
+The port budgets are given against the mean clock arrival at the block's
+registers of each clock. The hand-off SDC states each budget against the clock
+pin of the register whose arrival is nearest that mean at both SS and FF,
+listed below for release 1.0.
 
-========= ============= ============== ======================================
-Ports     Input delay   Output delay   Remarks
-========= ============= ============== ======================================
-fab_*     260 ps        270 ps         core_clk, switch side
-lnk_*     250 ps        270 ps         link_clk, switch side
-csr_*     2.75 ns       2.75 ns        reg_clk, master across the die
-========= ============= ============== ======================================
+========= ============= ============== ============ ==========================================
+Ports     Input delay   Output delay   Clock        Reference register
+========= ============= ============== ============ ==========================================
+fab_*     260 ps        270 ps         core_clk     ``u_tracker.group_empty_q[112]$_DFF_P_``
+lnk_*     250 ps        270 ps         link_clk     ``u_tx_fifo3.output_data_q[241]$_DFFE_PP_``
+csr_*     2.75 ns       2.75 ns        reg_clk      ``u_csr.wdata_pin_q[19]$_DFF_P_``
+scan_*    2.0 ns        2.0 ns         scan_clk     ``u_packer1.beat_q[0][16]$_DFFE_PP_``
+========= ============= ============== ============ ==========================================
 
-Every fabric, link and register port is registered next to its pin, except
-that ``fab_out*_ready`` also reaches the write stream's output register through
-one gate, as the plan derives. The inputs are modelled as driven by a
-``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the register port) and the
-outputs as loaded with 3 fF (10 fF on the register port).
+In shift, every fabric, link and register port is timed against scan_clk with
+its functional budget. Every fabric, link and register port is registered
+next to its pin, except that ``fab_out*_ready`` also reaches the write
+stream's output register through one gate, as the plan derives. The inputs are
+modelled as driven by a ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the
+register, scan and control ports) and the outputs as loaded with 3 fF (10 fF on
+the register and scan ports).
 
 7. Test
 =======
 
 The 80 scan chains are reached through ``scan_in[79:0]`` and ``scan_out[79:0]``
-on the north edge and are shifted at 100 MHz on ``scan_clk``. Each chain lies in
-one clock domain and holds at most 400 flops. Because the kit's scan flop has
-only an inverted output, a chain may invert, and its length and polarity are
-part of the netlist's hand-off. ``test_mode`` is held at 0 in functional
-operation. ``core_clk`` and ``link_clk`` must run freely in capture and also
-in shift, because the clock controllers switch the test muxes on them.
+on the north edge and are shifted at 100 MHz on ``scan_clk``, with test_mode
+and scan_en high and the resets released. ``core_clk`` and ``link_clk`` must
+run freely in shift and capture, because the clock controllers switch the test
+muxes on them. In capture, test_mode stays high and scan_en low, and each clock
+controller passes exactly two functional pulses after ``occ_start``.
 ``reg_clk`` supplies the register domain's capture edges. The tester protocol
 for ``scan_en`` and ``occ_start`` is given in the interface specification
-(section 7).
+(section 7). ``test_mode`` is held at 0 in functional operation.
+
+The chain table ``egx_scan_chains.txt`` (``.csv`` for tools) is traced from the
+final netlist by ``flow/chain_table.py``. For each chain it gives the scan_in
+and scan_out port, the clock domain, the length, the number of inversions and
+the polarity, and the first and last flop. The kit's scan flop has only an
+inverted output, so a chain of odd length returns the complement of the bit
+shifted in. The table below sums it up for release 1.0.
+
+========= ====== ====== ============ ==========================
+Domain    Chains Flops  Length       Polarity
+========= ====== ====== ============ ==========================
+core_clk  68     24,300 357 to 358   complement when odd
+link_clk  11     3,808  346 to 347   complement when odd
+reg_clk   1      128    128          same
+Total     80     28,236 128 to 358   46 complementing
+========= ====== ====== ============ ==========================
 
 8. Estimates
 ============
 
 The figures below rest on models or assumptions and are estimates.
 
-* The SRAM views are typical-only. Their timing carries a 10 % derate at every
-  corner, so every path into or out of a macro is an estimate, and so are the
-  block's Liberty arcs that pass through one.
-* The static IR drop uses the assumed SRAM powers of section 4 and the switching
-  activity of the testbench's sustained workload.
+* The SRAM and register file views are typical-only. Their timing carries a
+  10 % derate at every corner, so every path into or out of a macro is an
+  estimate, and so are the block's Liberty arcs that pass through one.
+* The static IR drop of section 4 rests on the macros' typical-only Liberty
+  power, which is 251 mW of the 482 mW for the register files alone, plus the
+  locked macro power, and on the switching activity of the testbench's
+  sustained workload.
 * The macros' hold requirement is taken as about 50 ps at every corner.

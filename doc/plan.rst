@@ -697,16 +697,24 @@ column spreads the pins towards the register files they feed.
 10.5 Power grid and IR drop
 ---------------------------
 
-The grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4 rails,
-M5 straps at 2.16 um pitch over each macro (at the 5.4 um M6 pitch a 8.36 um
-register file met a single strap pair, and its drop reached 4.56 % in run
-signoff-1), M7 straps, and an M8 and M9 mesh that forms the block's supply pins. The M6 to
-M7 and M8 to M9 vias use a cut pitch that the rule deck accepts. Signals use
-M1 to M7.
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um pitch that cross the
+macros' M4 rails, M5 straps at 2.16 um pitch over each macro, M7 straps at
+10.8 um pitch, and an M8 and M9 mesh at 10.8 um pitch that forms the block's
+supply pins. Each register file also gets M7 straps at 2.7 um pitch, joined to
+the M6 straps below and the M8 mesh above. The M6 to M7 and M8 to M9 vias use a
+cut pitch that the rule deck accepts. Signals use M1 to M7.
 
-Static IR drop is limited to 3 % per rail at the cells. This limit is shared
-between this block's grid and the chip grid above it, because their drops add.
-The shares are given below, at the SS supply of 0.63 V.
+The register files set the grid. Each draws about 14 mA at SS, and they stand
+in stacks of two, 8.36 um wide, in a 56 um band. With M7 straps 10.8 um apart
+and the mesh at 21.6 um, a register file's current ran along M6 to the M7
+straps beside it and along M8 to the next M9 strap, and the drop reached
+22.7 mV at SS (run ir-ss0). The denser mesh and the M7 straps over the register
+files bring it to 10.8 mV, and the M7 straps take no track outside the
+register file stacks (``runs/route_ir_grid.rst``).
+
+Static IR drop is limited to 3 % per rail at the SS corner (18.9 mV of
+0.63 V). This limit is shared between this block's grid and the chip grid
+above it, because their drops add. The shares are given below.
 
 ================================== ====== ========
 Part                               Share  Drop
@@ -718,8 +726,15 @@ Total per rail                     3 %    18.9 mV
 
 The block takes the larger share because its current passes down through every
 layer to the thin M1 and M2 rails, while the chip grid is thick top metal. The
-static analysis of the block uses the macro powers of section 5.1 and the
-activity of the sustained workload.
+sign-off analysis feeds each rail at the block's M9 pins as ideal sources, takes
+the cells' power at SS from the sustained workload, and gives each macro its
+own Liberty power plus the locked macro power. A 64x64 register file therefore
+counts 8.84 mW (7.84 mW from its typical-only Liberty view and 1.0 mW locked),
+and a 256x256 SRAM 10.09 mW (4.09 mW and 6.0 mW). Of the block's 482 mW at SS,
+417 mW are macro power, and 251 mW of it is the register files' Liberty power,
+so the drop figure rests on those views. Run ir-a2 measured 9.3 mV on VDD and
+10.8 mV on VSS at SS (1.47 % and 1.71 %), within the block's share, which
+leaves the chip grid 8.1 mV of VSS drop to the block's M9 pins.
 
 11. Protocol models
 ===================

@@ -33,6 +33,8 @@ place-chan-c   placement    -24.8 ps   -0.04 ns    +21.5 ps  n.r.      n/a    0 
 route-5        GDS          +21.95 ps  0           +83.95    +3.95 ps  0      0         59,244 (63 %)
 route-5b       GDS          +22.08 ps  0           +83.93    +10.02    0      0         59,244 (63 %)
 ci-ffc6d64     GDS          +22.08 ps  0           +83.93    +10.02    0      0         59,244 (63 %)
+ir-a1          GDS          +12.60 ps  0           +72.71    +10.01    0      0         n.r.
+ir-a2          GDS          +16.79 ps  0           +65.15    +9.99     0      0         59,092 (63 %)
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
@@ -62,7 +64,10 @@ stage's extraction of route-5b gives core_clk +21.95 ps and link_clk
 (31 minutes beside a sign-off run, every step passed); its final DEF,
 netlist and GDS equal byte for byte those that run signoff-5 built from
 another clean clone of the same commit, and that build's figures equal
-route-5b's (207 ECO cells, 125,945 cells).
+route-5b's (207 ECO cells, 125,945 cells). Runs ir-a1 and ir-a2 are
+``make all`` with four jobs on the fixed outline with a new supply grid, and
+give the final stage's figures; ir-a2 has 160 ECO cells and 124,863 cells,
+and its grid stage's database equals that of the commit that keeps its grid.
 
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
@@ -73,4 +78,5 @@ sign-off run), ``route_modes.rst`` (test modes in the flow, the scan clock
 tree and the macro straps), ``signoff_whole.rst`` (the whole sign-off runs on
 route-4), ``route_fifo_channels.rst`` (the FIFO read registers held in their
 channels) and ``signoff_channels.rst`` (the whole sign-off run on route-5b's
-layout).
+layout) and ``route_ir_grid.rst`` (the supply grid for the static drop at SS,
+runs ir-ss0, ir-a1 and ir-a2).

@@ -10,76 +10,86 @@ complete so that expert compute overlaps the transfer. It is one flat ASAP7 bloc
 
 ![egx after routing](doc/egx_layout.png)
 
-The picture shows run route-5b after routing (503 x 186 um core), as the clean checkout
-of run signoff-5 rebuilt it: the reorder banks and the split, credit and row map tables
-in the north row, the 32 link FIFO register files in stacks of two facing their FIFOs'
-channels, and the port band along the south edge, which abuts the switch. It was drawn by `flow/picture.tcl` from the final DEF.
+The picture shows run ir-a2 after routing (503 x 186 um core, drawn by
+`flow/picture.tcl` from the final DEF): the reorder banks and the split, credit and row
+map tables in the north row, the 32 link FIFO register files in stacks of two facing
+their FIFOs' channels, and the port band along the south edge, which abuts the switch.
 
-**SIGNOFF PASS.** `make signoff` in a clean checkout of commit ffc6d64 (run signoff-5)
-rebuilt the block to GDS, passed every project check, the floorplan check with no open
-item, and ended in SIGNOFF PASS in func, shift and capture at every corner. The only row
-in `signoff/pending` lists the locked cell limit as looser than the requirement.
+**Release 1.0** is the commit tagged `v1.0`. Its layout is run ir-a2's: the grid stage
+of that commit writes a database byte-identical to ir-a2's, and every later stage
+reuses ir-a2's results. The whole sign-off of the release commit is run signoff-6
+(`runs/release_1_0.rst`). Until that record lands, the figures below come from run
+ir-a2's partial sign-off (`signoff run --only power,ir,grid,routing,slack,electrical`),
+the project's own checks on the same build, and the whole run signoff-5 on the previous
+grid where nothing that the grid touches is measured. `signoff/pending` is empty.
 
 ## Targets and results
 
 Each figure names the run that produced it; runs are listed in `runs/runs.rst`. Route
-runs give the flow's own extracted figures. Run signoff-5 is the sign-off command's whole
-run under `make signoff` in a clean checkout of commit ffc6d64, which rebuilt route-5b's
-layout; the clean checkout of CI run ci-ffc6d64 rebuilt the same DEF, netlist and GDS
-byte for byte. Runs signoff-3 and signoff-4 are the earlier whole runs on route-4.
+runs give the flow's own extracted figures. Run signoff-5 is the whole sign-off of
+commit ffc6d64, whose layout differs from ir-a2's only in the supply grid and what the
+router did around it.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, func | WNS >= 0 | +30.8 ps at SS, +143.4 at TT, +197.7 at FF; flow at SS: core_clk +21.95 ps, link_clk +83.95 ps | signoff-5, route-5b |
-| Hold, func | >= 0 at every corner | +9.3 ps at FF, +16.2 at TT, +24.8 at SS | signoff-5 |
-| Setup and hold, shift | >= 0 | setup +124.6 ps at SS, hold +9.3 ps at FF | signoff-5 |
-| Setup and hold, capture | >= 0 | setup +30.8 ps at SS, hold +9.3 ps at FF | signoff-5 |
-| Insertion delay at the port registers | at most 380 ps | core 332.1 ps, link 275.0 ps at SS (259.2 and 213.8 at TT, 222.0 and 180.9 at FF) | route-5b, `make check-clock` in run signoff-5 |
-| Clock skew at the port registers | at most 60 ps | core 23.5 ps, link 18.3 ps at SS (21.7 and 17.2 at TT, 21.6 and 16.2 at FF) | route-5b, `make check-clock` in run signoff-5 |
-| Static IR drop per rail | at most 3 % | 2.86 % VDD (20.0 mV of 0.7 V), 2.93 % VSS (20.5 mV) | signoff-5 |
-| Cells | about 86,000 | 92,099 after synthesis at 24 tracker entries, the smallest legal size; 125,945 in the final netlist with buffers and delay cells | route-5b |
+| Setup at SS with OCV, func | WNS >= 0 | +23.4 ps at SS, +138.9 at TT, +194.0 at FF; flow at SS: core_clk +16.79 ps, link_clk +65.15 ps | ir-a2 |
+| Hold, func | >= 0 at every corner | +8.2 ps at FF, +13.8 at TT, +20.5 at SS | ir-a2 |
+| Setup and hold, shift | >= 0 | setup +106.8 ps at SS, hold +8.2 ps at FF | ir-a2 |
+| Setup and hold, capture | >= 0 | setup +23.4 ps at SS, hold +8.2 ps at FF | ir-a2 |
+| Insertion delay at the port registers | at most 380 ps | core 342.6 ps, link 271.5 ps at SS (264.9 and 211.6 at TT, 224.0 and 179.7 at FF) | `make check-clock` on ir-a2 |
+| Clock skew at the port registers | at most 60 ps | core 23.7 ps, link 17.1 ps at SS (22.2 and 15.6 at TT, 22.1 and 14.9 at FF) | `make check-clock` on ir-a2 |
+| Static IR drop per rail at SS | at most 3 % (18.9 mV); block share 2 % (12.6 mV) | VDD 9.29 mV (1.47 %), VSS 10.8 mV (1.71 %) | ir-a2 |
+| Power at SS, sustained workload | none | 481.9 mW, 417 mW of it macros | ir-a2 |
+| Die area | at most 97,000 um2 (goal), outline fixed | 96,581 um2, die 507.384 x 190.350 um | `make check-floorplan` on ir-a2 |
+| Cells | about 86,000 (estimate), at most 172,000 synthesized | 92,099 after synthesis at 24 tracker entries, 7 % over the estimate; 124,863 in the final netlist with buffers and delay cells | synth-regs, ir-a2 |
 | Tracker entries | 24 to 80 (planned 64) | 24, since 64 entries gave 111,563 cells | synth-sizing |
-| SLVT share | at most 35 % of cells | 2.7 % after synthesis, 3.6 % of the final netlist | route-5b, `make check-cells` in run signoff-5 |
-| Start utilization and outline | 60 %, about 2.7:1 | 60 % at the floorplan with the scan swap counted, core 503.1 x 186.0 um (2.70:1) | route-5b |
-| Signal layers | M1 to M7 | M2 to M7 | route-5b |
-| Global route overflow | none | 0 | route-5b |
-| Router DRC | none | 0 violations | route-5b |
-| DRC and LVS of the GDS | clean | pass | signoff-5 |
+| SLVT share | at most 35 % of cells | 3.2 % of the final netlist's 124,863 cells (2.7 % after synthesis) | `make check-cells` on ir-a2 |
+| Start utilization and outline | 60 %, about 2.7:1 | 60.0 % at the floorplan with the scan swap counted, core 503.064 x 186.030 um (2.70:1) | ir-a2 |
+| Signal layers | M1 to M7 | M2 to M7 | ir-a2 |
+| Global route overflow | none | 0 | ir-a2 |
+| Router DRC | none | 0 violations | ir-a2 |
+| DRC and LVS of the GDS | clean | pass on the previous grid; the new grid's in signoff-6 and four further DRC seeds | signoff-5 |
 | Transmit link utilization | 100 % | 100 % | bench run workload |
 | Receive link utilization | 100 % | 100 % | bench run workload |
-| Capture pulses | exactly two per fast domain, none in shift | two at each of the 13 branch gates, none from the fast clocks in shift | route-5b, `make check-capture` in run signoff-5 |
-| Scan chains | one domain each, at most 400 flops | 80 chains, 28,236 flops, longest 398, flushed in the final netlist | route-5b, `make check-scan` in run signoff-5 |
-| Four-state reset | no control output unknown, planes off and on | pass | `make check-xprop` in run signoff-5 |
-| Equivalence | final netlist equal to the RTL | equivalent; sign-off's equiv and rtl pass | `make equiv-final` and sign-off in run signoff-5 |
+| Capture pulses | exactly two per fast domain, none in shift | two at each of the 13 branch gates, none from the fast clocks in shift | `make check-capture` on ir-a2 |
+| Scan chains | one domain each, at most 400 flops | 80 chains, 28,236 flops, 128 to 358 a chain, flushed in the final netlist | `make check-scan` on ir-a2 |
+| Four-state reset | no control output unknown, planes off and on | pass | `make check-xprop` on ir-a2 |
+| Equivalence | final netlist equal to the RTL | equivalent on the previous grid's netlist | signoff-5 |
 | Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent mutants (plan, section 12) | signoff-5 |
 | Coverage | 90 % of lines and branches | pass | signoff-5 |
-| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-5 |
+| Sign-off in func, shift and capture | SIGNOFF PASS | whole run of release 1.0: signoff-6; previous grid: SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-5 |
 
 ## Status
 
 The RTL is frozen at commit 6905531 (plan, section 12). From there on an RTL change
 needs a reason from a sign-off report, a review finding or a failing test, written in
-its commit.
+its commit. No RTL changed for release 1.0.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and review table
 (`doc/design_review.rst`), the protocol models (`make model`), the full RTL with the
 tracker at 24 entries, the testbench and reference model, the constraints of all three
-modes, synthesis, and the flow from floorplan to GDS with every mode timed from the
-clock tree on, a scripted ECO stage and the hand-off views.
+modes, synthesis, the flow from floorplan to GDS with every mode timed from the clock
+tree on, a scripted ECO stage, and the hand-off views with their integration notes
+(`doc/integration.rst`). The outline is fixed at the RTL freeze (plan, section 10.1).
+The static drop at SS is within the block's share after the supply grid work of runs
+ir-a1 and ir-a2 (`runs/route_ir_grid.rst`).
 
-Open, in `signoff/pending`: the locked limits give `cells = 172000`, twice the block's
-86,000 (the die holds two copies), so the size bar is looser than the requirement. The
-floorplan check's last open item, the served cells of u_rx_fifo1.u_ram0 centred on its
-west edge, was closed in run route-5b by holding the FIFO read registers in their
-channels at placement (`runs/route_fifo_channels.rst`).
+Open: nothing in `signoff/pending`.
 
-Known deviations, kept and measured (plan, sections 5.1 and 12): the macro inputs of the
-reorder banks, the row map and the FIFO register files pass a few gates after their
-registers. The sign-off command's IR analysis gives each macro its Liberty power
-plus the locked macro power, 8.83 mW for a 64x64 register file (7.83 mW from Liberty and
-1.0 mW locked) and 10.09 mW for a 256x256 SRAM (4.09 and 6.0) in run signoff-3, so the
-drop figure is pessimistic against the requirements' macro powers. The whole sign-off
-takes about three hours, most of it in the constraint audits.
+Known deviations and weaknesses, kept and measured:
+
+- The macro inputs of the reorder banks, the row map and the FIFO register files pass a
+  few gates after their registers (plan, sections 5.1 and 12).
+- The IR analysis gives each macro its Liberty power plus the locked macro power, 8.84 mW
+  for a 64x64 register file (7.84 mW from its typical-only view and 1.0 mW locked), so the
+  drop figure rests on those views (plan, section 10.5).
+- The flow repairs slew with each mode's case analysis applied, so a net that case
+  analysis holds constant gets no slew repair. Run ir-a1 left one such test_mode net at
+  0.77 ns against 0.32 ns, which sign-off's electrical check found. Run ir-a2 has none.
+- The hand-off SPEF is the flow's extraction. With it, the hand-off SDCs in a plain
+  timer read 5 to 6 ps less setup slack at SS than the sign-off's own extraction gives
+  (`make check-handoff-sdc` against run ir-a2).
+- The whole sign-off takes about three hours, most of it in the constraint audits.
 
 ## Use
 
@@ -91,10 +101,12 @@ Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off function checks on the RTL (bench, mutants, coverage), synthesis, the flow to GDS, the early sign-off on the placed DEF, and the project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state reset and equivalence (31 minutes in run ci-ffc6d64, beside a sign-off run) |
+| `make ci` | The test command: sign-off function checks on the RTL (bench, mutants, coverage), synthesis, the flow to GDS, the early sign-off on the placed DEF, the hand-off views, and the project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state reset, equivalence, and the hand-off LEF, chain table and SDCs (31 minutes in run ci-ffc6d64 before the hand-off checks joined) |
 | `make synth` | Synthesis into `build/synth/egx.v` |
 | `make flow-gds` | The flow from floorplan to the merged GDS in `build/flow/` |
-| `make handoff` | GDS, LEF in pin order, Liberty of each corner, netlist, SPEF and the SDC of each mode in `build/handoff/` |
+| `make handoff` | GDS, LEF in pin order, Liberty at SS, TT and FF, netlist, SPEF, a standalone SDC of each mode and the scan chain table in `build/handoff/` (`doc/integration.rst`, section 2) |
+| `make check-handoff-views check-handoff-sdc` | The hand-off LEF against the pin order, ports and die, the chain table traced again, and each hand-off SDC read in a fresh plain timer session at SS and FF |
+| `make ir-probe` | The sign-off's static drop analysis repeated on a sign-off run's layout and power (`IR_PROBE_RUN`), with the grid of the settings rebuilt on it when `IR_PROBE_REGRID=1`, and the current by layer around the worst pin |
 | `make flow-final-picture` | The layout picture of the routed design |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 155 minutes at `-j 6` (run signoff-5; 173 in run signoff-3) and 190 at `-j 4` (run signoff-4), most of it in the constraint audits |
@@ -113,7 +125,7 @@ committed; CI starts from an empty one.
 | `formal/` | Murphi models |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | Layout stages (Tcl) and floorplan, pin and scan scripts (Python) |
-| `checks/` | The project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state simulation |
+| `checks/` | The project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state simulation, hand-off views |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, review table and integration notes |
