@@ -10,7 +10,9 @@ concrete cases through it and recomputing its budgets. Findings DR-1 to DR-18
 come from the first review, and R2-1 to R2-6 from a second review of the
 revised plan. Findings R3-1 to R3-5 are faults of the plan that were found
 while implementing it, by the protocol models, the testbench and a unit
-testbench of the reorder. Every fix is part of the specification. Each finding
+testbench of the reorder. Findings R4-1 and R4-2 were found by reading the
+RTL while every place where requests meet on one resource was written into
+the interface specification. Every fix is part of the specification. Each finding
 is listed below with its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 
@@ -248,3 +250,28 @@ checks/scan).
        skid queue's pop through one gate. A registered copy drives the return
        tags.
      - Runs workload (receive utilization 100 %) and hold_fabric, port timing
+   * - R4-1
+     - An abort flushes the split unit's descriptor queues, but the packer has
+       no abort input. Its two-entry descriptor queue and its count of owed
+       beats survive the abort, so up to two segments that the read stream has
+       not begun are still read from the fabric and sent, where the interface
+       specification (section 4.3) issues no further descriptor. The fabric
+       cannot tell where the aborted stream ends, and the next transfer's
+       beats can be framed wrongly.
+     - Serious
+     - Open. Found by reading the RTL (``egx_packer.sv`` against
+       ``egx_split.sv``) while listing every place where requests meet on one
+       resource. Not reproduced by a test, because the testbench aborts only
+       while the streams are quiet. A fix changes the frozen RTL and needs a
+       new layout, so release 1.0 keeps the specification as it stands and
+       lists the deviation.
+     - None yet. A testbench run that aborts while the packer holds queued
+       descriptors is needed.
+   * - R4-2
+     - A flit that reaches a full receive FIFO, which a partner can cause
+       only by sending without a credit, is lost without an error flag.
+     - Minor
+     - Kept. The interface specification (section 5) states it, and its
+       credit rule of section 3.4 forbids the cause. The link receiver's
+       assertion catches it in simulation.
+     - Assertion in the link receiver in every run

@@ -472,11 +472,14 @@ that starts at the even index below it.
 
 Table reads are allowed at any time. A write to the split table or row map
 while busy is ignored, leaves the index unchanged and sets
-``ERROR.busy_write``. A write to the credit table is ignored at any time, leaves
-the index unchanged and sets no error. A table access made while
-``STATUS.clearing`` is high is held until the clear is done and then performed.
-After power-up the split table and row map hold unknown values until they are
-written or cleared.
+``ERROR.busy_write``. A write to the credit table is ignored at any time,
+leaves the index unchanged and sets no error. A table access is held while its
+own table is being cleared and is performed when that clear is done. The clear
+after a core reset covers the credit table alone, so a split table or row map
+access made then is performed at once although ``STATUS.clearing`` is high. An
+access that is completed without touching the table, as described above, is not
+held. After power-up the split table and row map hold unknown values until they
+are written or cleared.
 
 4.5 Table load
 --------------
@@ -520,6 +523,12 @@ address, entry or resource. Where the order is free, either order is correct.
      - Handled in arrival order. A GRANT behind a RETURN takes effect after that RETURN's header.
    * - Four return tags to one entry in one cycle
      - The outstanding count falls by four in that cycle.
+   * - Several chunks complete in one cycle
+     - Reported one per core cycle, lowest entry number (chunk modulo TRACKER_ENTRIES) first. ``COMPLETE_COUNT`` therefore grows by at most one per core cycle.
+   * - Events of several planes or streams that step one counter in one cycle
+     - All are counted in that cycle. ``DROPPED_GRANTS`` and ``DROPPED_RETURNS`` can grow by four at once, ``SEGMENTS_SENT`` and ``SEGMENTS_RETURNED`` by two, and the saturating counters stop at 0xFFFF.
+   * - GRANT or RETURN header decoded within one core cycle of an ``XFER`` write
+     - Judged against the old or the new ``xfer_id``. Order is free.
    * - Return tag in the cycle its entry launches
      - Counted. The chunk completes when it is launched and its count is zero, in either order.
    * - Table write while busy
@@ -527,7 +536,7 @@ address, entry or resource. Where the order is free, either order is correct.
    * - ``XFER`` write while busy
      - Ignored, ``ERROR.busy_write``.
    * - Table access while clearing
-     - Held until the clear is done, then performed.
+     - Held until the clear of its own table is done, then performed (section 4.4).
    * - start while clearing or while busy
      - Refused, ``ERROR.start_refused``.
    * - start while the credit table is cleared after a core reset
@@ -536,20 +545,30 @@ address, entry or resource. Where the order is free, either order is correct.
      - Refused, ``ERROR.start_refused``.
    * - clear_tables while clearing
      - The clear starts again from the first word.
+   * - clear_tables while the credit unit holds grants that it has taken from the receive FIFOs but not yet written
+     - The grants are dropped with the records, without a count or an error. Grants still in the receive FIFOs wait for the clear and are then handled as section 3.7 states.
+   * - Core reset during clear_tables
+     - The credit table is cleared again from its first word. The clear of the split table and row map stops, and the words that it had not reached keep their contents.
    * - Several command bits in one write
      - As section 4.3 states.
-   * - Row map write while a segment of an aborted transfer is written back
-     - The segment's row is taken from the old or the new entry. Order is free.
+   * - Row map write or clear_tables while a segment of an aborted transfer is written back
+     - The segment's row is taken from the old entry, or from the new entry or 0 if the write or the clear has reached it. Order is free.
    * - Error set by the block in the cycle in which software clears it
      - The flag stays set.
    * - Counter or status change in the cycle in which it is read
      - The read returns the old or the new value. Order is free.
    * - Register access during a core reset
-     - Not acknowledged until the core leaves reset, then performed on the reset state.
+     - Not acknowledged until the core leaves reset, then performed on the reset state. An access that the core side had performed but not yet acknowledged when the reset came can be performed a second time in this way, and it is acknowledged once. A ``TABLE_DATA`` access performed after the reset reaches split table entries 0 and 1, because ``TABLE_INDEX`` has been reset.
    * - Register access during a register reset
      - Performed once or not at all, and never acknowledged.
    * - Access in the first cycle after a reset ends
      - Served normally (section 8).
+   * - Transmit credit returned in the cycle in which the plane sends a flit
+     - Both are counted, and the plane's credit count is unchanged. When a plane holds no credit, a credit returned in link cycle t lets ``lnk_txP_valid`` rise in cycle t+3 at the earliest.
+   * - Receive flits freed by the core side and dropped by the link side in one link cycle
+     - All are credited, one credit per link cycle on ``lnk_rxP_credit``.
+   * - Receive flit while the receive FIFO is full
+     - Possible only when the partner sends without a credit. The flit is lost, no credit is returned for it, and no error flag is set for the loss.
 
 The launch of the oldest chunk is registered within 6 core cycles of the pop
 of the last grant that it waits for, and within 3 core cycles of that grant
@@ -559,6 +578,45 @@ launch. A grant popped before or during the allocation read takes effect once
 the read has finished. A grant is popped from its FIFO only when the credit
 unit's write queue of its plane has room for it and for every grant popped but
 not yet decoded, so the bound holds from the pop.
+
+The tables and the reorder banks are held in single-port macros, each of which
+serves one access per core cycle. Their users are served in the order of
+priority given below. A user that loses the arbitration waits and is not
+dropped, and a read never passes a write to the same word that was issued
+before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Memory
+     - Users, highest priority first
+   * - Split table
+     - clear, offset generator of pair 0, offset generator of pair 1, allocation read, register-port access
+   * - Credit table
+     - clear, allocation read, grant writes in round robin over the planes, register-port read
+   * - Row map
+     - lookups of both write streams, clear, register-port access
+   * - Reorder banks of one plane
+     - writeback read, payload write
+
+A register-port access to the split table issues only while the table's
+pipeline is empty and holds it until the access is done, so a read made while
+busy waits for a gap in the offset generators' and the allocation's reads. A
+credit table read issues only in a cycle in which no grant write can issue. It
+returns each record as it stands after the writes issued before it, and a grant
+that is still queued can land after the read. A grant write that would meet an
+earlier write to its word, or a write to its macro in that cycle, is passed
+over for another plane's grant in that cycle. The two write streams look up the
+row map in separate macros and are both served in the same cycle. A row map
+write whose write cycle meets a lookup starts again from its read, and the
+clear pauses in every cycle with a lookup. Every plane has its own two banks,
+so no two planes contend for a bank. Within a plane, a payload flit that meets
+the writeback's read of its bank waits in the plane's two-flit write buffer,
+which does not stop the receive FIFO. The dual-clock FIFOs are register files
+with a write port and a read port on their own clocks. An entry is read only
+after its write pointer has crossed to the read side, so no entry is read and
+written in the same cycle.
 
 6. Errors and counters
 ======================
