@@ -5,10 +5,11 @@
 """Usage: drc_windows.py --die WIDTH HEIGHT --grid COLUMNS ROWS --csv OUT.csv RUN_DIR...
 
 Each RUN_DIR is the --out folder of a sign-off run that held the drc check.
-The window that each windowN.gds of its drc folder covers is the median of the
-bounding boxes of its layers (long supply straps cross the window, so their
-boxes are left to the median). Its centre gives the column and row of the
-die's window grid, which splits the die evenly into COLUMNS by ROWS. The CSV lists every window of every run, and the summary gives
+The window that each windowN.gds of its drc folder covers is found from the
+median centre of its shapes, because the file also holds whole supply straps
+that cross the window and the one tap cell nearest to it. That point gives the
+column and row of the die's window grid, which splits the die evenly into
+COLUMNS by ROWS. The CSV lists every window of every run, and the summary gives
 each run's windows, those new to it, the judged and stock marker counts of
 its report and the union over the runs. Exits 2 when a run has no report, no
 window or an unreadable file. Seen to fail on a run folder without drc:
@@ -32,15 +33,15 @@ def window_box(path):
     layout = kdb.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boxes = []
+    xs, ys = [], []
     for index in layout.layer_indexes():
-        region = kdb.Region(top.begin_shapes_rec(index))
-        if not region.is_empty():
-            boxes.append(region.bbox().to_dtype(layout.dbu))
-    if not boxes:
+        for polygon in kdb.Region(top.begin_shapes_rec(index)).each():
+            box = polygon.bbox().to_dtype(layout.dbu)
+            xs.append(box.center().x)
+            ys.append(box.center().y)
+    if not xs:
         raise ValueError(f"{path} holds no shape")
-    return [statistics.median(getattr(box, side) for box in boxes)
-            for side in ("left", "bottom", "right", "top")]
+    return statistics.median(xs), statistics.median(ys), len(xs)
 
 
 def read_run(run, die, grid):
@@ -56,12 +57,12 @@ def read_run(run, die, grid):
         raise ValueError("no window GDS in drc/")
     windows = {}
     for path in paths:
-        left, bottom, right, top = window_box(path)
-        column = int((left + right) / 2 / (die[0] / grid[0]))
-        row = int((bottom + top) / 2 / (die[1] / grid[1]))
+        x, y, shapes = window_box(path)
+        column = int(x / (die[0] / grid[0]))
+        row = int(y / (die[1] / grid[1]))
         if (column, row) in windows:
             raise ValueError(f"{path} lands on window {column},{row} a second time")
-        windows[(column, row)] = (left, bottom, right, top)
+        windows[(column, row)] = (x, y, shapes)
     return check["status"], figures, windows
 
 
@@ -87,12 +88,12 @@ def main():
         print(f"{os.path.basename(run.rstrip('/')):28} {status:6} {len(windows):7d} {len(new):5d} "
               f"{figures.get('drc_violations', 'n/a')!s:>6} {figures.get('drc_stock_markers', 'n/a')!s:>8}")
         for (column, row), box in sorted(windows.items()):
-            rows.append([os.path.basename(run.rstrip('/')), column, row] + [f"{value:.3f}" for value in box])
+            rows.append([os.path.basename(run.rstrip('/')), column, row, f"{box[0]:.3f}", f"{box[1]:.3f}", box[2]])
     total = args.grid[0] * args.grid[1]
     print(f"union: {len(seen)} of {total} windows ({100.0 * len(seen) / total:.1f} %)")
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["run", "column", "row", "x0_um", "y0_um", "x1_um", "y1_um"])
+        writer.writerow(["run", "column", "row", "median_x_um", "median_y_um", "shapes"])
         writer.writerows(rows)
     return 0
 
