@@ -732,8 +732,9 @@ own Liberty power plus the locked macro power. A 64x64 register file therefore
 counts 8.84 mW (7.84 mW from its typical-only Liberty view and 1.0 mW locked),
 and a 256x256 SRAM 10.09 mW (4.09 mW and 6.0 mW). Of the block's 482 mW at SS,
 417 mW are macro power, and 251 mW of it is the register files' Liberty power,
-so the drop figure rests on those views. Run ir-a2 measured 9.3 mV on VDD and
-10.8 mV on VSS at SS (1.47 % and 1.71 %), within the block's share, which
+so the drop figure rests on those views. Run ir-a2 and release 1.0's run
+signoff-6 measured 9.3 mV on VDD and 10.8 mV on VSS at SS (1.47 % and
+1.71 %), within the block's share, which
 leaves the chip grid 8.1 mV of VSS drop to the block's M9 pins.
 
 11. Protocol models

@@ -35,6 +35,7 @@ route-5b       GDS          +22.08 ps  0           +83.93    +10.02    0      0 
 ci-ffc6d64     GDS          +22.08 ps  0           +83.93    +10.02    0      0         59,244 (63 %)
 ir-a1          GDS          +12.60 ps  0           +72.71    +10.01    0      0         n.r.
 ir-a2          GDS          +16.79 ps  0           +65.15    +9.99     0      0         59,092 (63 %)
+ci-1548637     GDS          +16.79 ps  0           +65.15    +9.99     0      0         59,092 (63 %)
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
@@ -68,6 +69,10 @@ route-5b's (207 ECO cells, 125,945 cells). Runs ir-a1 and ir-a2 are
 ``make all`` with four jobs on the fixed outline with a new supply grid, and
 give the final stage's figures; ir-a2 has 160 ECO cells and 124,863 cells,
 and its grid stage's database equals that of the commit that keeps its grid.
+Run signoff-6, the whole sign-off of release 1.0 (commit 0360a9e), rebuilt
+ir-a2's final GDS, DEF, netlist and SPEF byte for byte, and CI run
+ci-1548637 (``.ci/run`` in a clean clone of commit 1548637, 35 minutes,
+every step passed) rebuilt the same GDS, DEF and netlist.
 
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
@@ -79,4 +84,5 @@ tree and the macro straps), ``signoff_whole.rst`` (the whole sign-off runs on
 route-4), ``route_fifo_channels.rst`` (the FIFO read registers held in their
 channels) and ``signoff_channels.rst`` (the whole sign-off run on route-5b's
 layout) and ``route_ir_grid.rst`` (the supply grid for the static drop at SS,
-runs ir-ss0, ir-a1 and ir-a2).
+runs ir-ss0, ir-a1 and ir-a2) and ``release_1_0.rst`` (run signoff-6, the
+hand-off views and the DRC windows of release 1.0).

@@ -10,54 +10,54 @@ complete so that expert compute overlaps the transfer. It is one flat ASAP7 bloc
 
 ![egx after routing](doc/egx_layout.png)
 
-The picture shows run ir-a2 after routing (503 x 186 um core, drawn by
-`flow/picture.tcl` from the final DEF): the reorder banks and the split, credit and row
-map tables in the north row, the 32 link FIFO register files in stacks of two facing
-their FIFOs' channels, and the port band along the south edge, which abuts the switch.
+The picture shows release 1.0 after routing (503 x 186 um core, drawn by
+`flow/picture.tcl` from the final DEF of run ir-a2, which the release build equals): the
+reorder banks and the split, credit and row map tables in the north row, the 32 link FIFO
+register files in stacks of two facing their FIFOs' channels, and the port band along the
+south edge, which abuts the switch.
 
-**Release 1.0** is the commit tagged `v1.0`. Its layout is run ir-a2's: the grid stage
-of that commit writes a database byte-identical to ir-a2's, and every later stage
-reuses ir-a2's results. The whole sign-off of the release commit is run signoff-6
-(`runs/release_1_0.rst`). Until that record lands, the figures below come from run
-ir-a2's partial sign-off (`signoff run --only power,ir,grid,routing,slack,electrical`),
-the project's own checks on the same build, and the whole run signoff-5 on the previous
-grid where nothing that the grid touches is measured. `signoff/pending` is empty.
+**Release 1.0: SIGNOFF PASS.** Release 1.0 is commit 0360a9e, tagged `v1.0`. `make
+signoff` in a clean checkout of it (run signoff-6, `-j 6 --record`) rebuilt the block to
+GDS and the hand-off views, passed every project check, and ended in SIGNOFF PASS with
+28 checks passed and 6 not applicable, in func, shift and capture at every corner, with
+the die area goal and the static drop at SS (`runs/release_1_0.rst`). Its layout equals
+run ir-a2's byte for byte. `signoff/pending` is empty. Later commits change only
+documents, run records and the DRC window script.
 
 ## Targets and results
 
-Each figure names the run that produced it; runs are listed in `runs/runs.rst`. Route
-runs give the flow's own extracted figures. Run signoff-5 is the whole sign-off of
-commit ffc6d64, whose layout differs from ir-a2's only in the supply grid and what the
-router did around it.
+Each figure names the run that produced it; runs are listed in `runs/runs.rst`. Run
+signoff-6 is the whole sign-off of release 1.0. Route runs give the flow's own extracted
+figures.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, func | WNS >= 0 | +23.4 ps at SS, +138.9 at TT, +194.0 at FF; flow at SS: core_clk +16.79 ps, link_clk +65.15 ps | ir-a2 |
-| Hold, func | >= 0 at every corner | +8.2 ps at FF, +13.8 at TT, +20.5 at SS | ir-a2 |
-| Setup and hold, shift | >= 0 | setup +106.8 ps at SS, hold +8.2 ps at FF | ir-a2 |
-| Setup and hold, capture | >= 0 | setup +23.4 ps at SS, hold +8.2 ps at FF | ir-a2 |
-| Insertion delay at the port registers | at most 380 ps | core 342.6 ps, link 271.5 ps at SS (264.9 and 211.6 at TT, 224.0 and 179.7 at FF) | `make check-clock` on ir-a2 |
-| Clock skew at the port registers | at most 60 ps | core 23.7 ps, link 17.1 ps at SS (22.2 and 15.6 at TT, 22.1 and 14.9 at FF) | `make check-clock` on ir-a2 |
-| Static IR drop per rail at SS | at most 3 % (18.9 mV); block share 2 % (12.6 mV) | VDD 9.29 mV (1.47 %), VSS 10.8 mV (1.71 %) | ir-a2 |
-| Power at SS, sustained workload | none | 481.9 mW, 417 mW of it macros | ir-a2 |
-| Die area | at most 97,000 um2 (goal), outline fixed | 96,581 um2, die 507.384 x 190.350 um | `make check-floorplan` on ir-a2 |
-| Cells | about 86,000 (estimate), at most 172,000 synthesized | 92,099 after synthesis at 24 tracker entries, 7 % over the estimate; 124,863 in the final netlist with buffers and delay cells | synth-regs, ir-a2 |
+| Setup at SS with OCV, func | WNS >= 0 | +23.4 ps at SS, +138.9 at TT, +194.0 at FF; flow at SS: core_clk +16.79 ps, link_clk +65.15 ps | signoff-6, ir-a2 |
+| Hold, func | >= 0 at every corner | +8.2 ps at FF, +13.8 at TT, +20.5 at SS | signoff-6 |
+| Setup and hold, shift | >= 0 | setup +106.8 ps at SS, hold +8.2 ps at FF | signoff-6 |
+| Setup and hold, capture | >= 0 | setup +23.4 ps at SS, hold +8.2 ps at FF | signoff-6 |
+| Insertion delay at the port registers | at most 380 ps | core 342.6 ps, link 271.5 ps at SS (264.9 and 211.6 at TT, 224.0 and 179.7 at FF) | `make check-clock` in signoff-6 |
+| Clock skew at the port registers | at most 60 ps | core 23.7 ps, link 17.1 ps at SS (22.2 and 15.6 at TT, 22.1 and 14.9 at FF) | `make check-clock` in signoff-6 |
+| Static IR drop per rail at SS | at most 3 % (18.9 mV); block share 2 % (12.6 mV) | VDD 9.29 mV (1.47 %), VSS 10.8 mV (1.71 %) | signoff-6 |
+| Power at SS, sustained workload | none | 481.9 mW, 417.5 mW of it macros | signoff-6 |
+| Die area | at most 97,000 um2 (goal), outline fixed | 96,581 um2, die 507.384 x 190.350 um | signoff-6 |
+| Cells | about 86,000 (estimate), at most 172,000 synthesized | 92,099 after synthesis at 24 tracker entries, 7 % over the estimate; 124,863 in the final netlist with buffers and delay cells | signoff-6 |
 | Tracker entries | 24 to 80 (planned 64) | 24, since 64 entries gave 111,563 cells | synth-sizing |
-| SLVT share | at most 35 % of cells | 3.2 % of the final netlist's 124,863 cells (2.7 % after synthesis) | `make check-cells` on ir-a2 |
-| Start utilization and outline | 60 %, about 2.7:1 | 60.0 % at the floorplan with the scan swap counted, core 503.064 x 186.030 um (2.70:1) | ir-a2 |
-| Signal layers | M1 to M7 | M2 to M7 | ir-a2 |
+| SLVT share | at most 35 % of cells | 3.2 % of the final netlist (2.7 % after synthesis) | `make check-cells` in signoff-6 |
+| Start utilization and outline | 60 %, about 2.7:1 | 60.0 % at the floorplan with the scan swap counted, core 503.064 x 186.030 um (2.70:1) | signoff-6 |
+| Signal layers | M1 to M7 | M2 to M7 | signoff-6 |
 | Global route overflow | none | 0 | ir-a2 |
-| Router DRC | none | 0 violations | ir-a2 |
-| DRC and LVS of the GDS | clean | pass on the previous grid; the new grid's in signoff-6 and four further DRC seeds | signoff-5 |
-| Transmit link utilization | 100 % | 100 % | bench run workload |
-| Receive link utilization | 100 % | 100 % | bench run workload |
-| Capture pulses | exactly two per fast domain, none in shift | two at each of the 13 branch gates, none from the fast clocks in shift | `make check-capture` on ir-a2 |
-| Scan chains | one domain each, at most 400 flops | 80 chains, 28,236 flops, 128 to 358 a chain, flushed in the final netlist | `make check-scan` on ir-a2 |
-| Four-state reset | no control output unknown, planes off and on | pass | `make check-xprop` on ir-a2 |
-| Equivalence | final netlist equal to the RTL | equivalent on the previous grid's netlist | signoff-5 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent mutants (plan, section 12) | signoff-5 |
-| Coverage | 90 % of lines and branches | pass | signoff-5 |
-| Sign-off in func, shift and capture | SIGNOFF PASS | whole run of release 1.0: signoff-6; previous grid: SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-5 |
+| Router DRC | none | 0 violations | signoff-6 |
+| DRC and LVS of the GDS | clean | pass; no judged marker in the default draw and six further seeds, 541 of 1,020 windows drawn at least once | signoff-6, `runs/release_1_0.rst` |
+| Transmit link utilization | 100 % | 100 % | signoff-6 (bench run workload) |
+| Receive link utilization | 100 % | 100 % | signoff-6 (bench run workload) |
+| Capture pulses | exactly two per fast domain, none in shift | two at each of the 13 branch gates, none from the fast clocks in shift | `make check-capture` in signoff-6 |
+| Scan chains | one domain each, at most 400 flops | 80 chains, 28,236 flops, 128 to 358 a chain, flushed in the final netlist | `make check-scan` in signoff-6 |
+| Four-state reset | no control output unknown, planes off and on | pass | `make check-xprop` in signoff-6 |
+| Equivalence | final netlist equal to the RTL | equivalent; sign-off's equiv and rtl pass | `make equiv-final` and sign-off in signoff-6 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent mutants (plan, section 12) | signoff-6 |
+| Coverage | 90 % of lines and branches | pass | signoff-6 |
+| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-6 |
 
 ## Status
 
@@ -74,7 +74,10 @@ tree on, a scripted ECO stage, and the hand-off views with their integration not
 The static drop at SS is within the block's share after the supply grid work of runs
 ir-a1 and ir-a2 (`runs/route_ir_grid.rst`).
 
-Open: nothing in `signoff/pending`.
+Open: nothing in `signoff/pending`. Review finding R4-1 (`doc/design_review.rst`) is
+open: an abort leaves up to two queued segments in the packer, which are still read and
+sent against the interface specification (section 4.3). It was found by reading the RTL
+and is not yet reproduced by a test; a fix changes the frozen RTL and needs a new layout.
 
 Known deviations and weaknesses, kept and measured:
 
@@ -88,7 +91,7 @@ Known deviations and weaknesses, kept and measured:
   0.77 ns against 0.32 ns, which sign-off's electrical check found. Run ir-a2 has none.
 - The hand-off SPEF is the flow's extraction. With it, the hand-off SDCs in a plain
   timer read 5 to 6 ps less setup slack at SS than the sign-off's own extraction gives
-  (`make check-handoff-sdc` against run ir-a2).
+  (`make check-handoff-sdc` against run signoff-6, `runs/release_1_0.rst`).
 - The whole sign-off takes about three hours, most of it in the constraint audits.
 
 ## Use
@@ -109,7 +112,7 @@ Debian's `rumur` package.
 | `make ir-probe` | The sign-off's static drop analysis repeated on a sign-off run's layout and power (`IR_PROBE_RUN`), with the grid of the settings rebuilt on it when `IR_PROBE_REGRID=1`, and the current by layer around the worst pin |
 | `make flow-final-picture` | The layout picture of the routed design |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 155 minutes at `-j 6` (run signoff-5; 173 in run signoff-3) and 190 at `-j 4` (run signoff-4), most of it in the constraint audits |
+| `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 176 minutes at `-j 6` beside other runs (run signoff-6; 155 in run signoff-5) and 190 at `-j 4` (run signoff-4), most of it in the constraint audits, and the whole make 205 minutes |
 
 Each stage is redone only when the content of its inputs changes. `build/` is never
 committed; CI starts from an empty one.
