@@ -265,8 +265,10 @@ checks/scan).
        while the streams are quiet. A fix changes the frozen RTL and needs a
        new layout, so release 1.0 keeps the specification as it stands and
        lists the deviation.
-     - None yet. A testbench run that aborts while the packer holds queued
-       descriptors is needed.
+     - Bench run hold_fabric (aborts through the register port while the
+       streams are held at chosen beats) and the extra bench egx_abort_tb
+       (aborts forced in chosen core cycles, runs abort_cycle with seeds 14
+       and 15). Both fail on this RTL.
    * - R4-2
      - A flit that reaches a full receive FIFO, which a partner can cause
        only by sending without a credit, is lost without an error flag.

@@ -135,6 +135,12 @@ transmit FIFOs of its pair have room.
 ``last`` on any other beat, or missing on beat 63, sets ``ERROR.fab_framing``.
 The block keeps counting 64 beats per segment regardless of ``last``.
 
+A segment has begun on stream S once its beat 0 has been transferred. The
+packer writes a segment's header flits into the transmit FIFOs only once the
+segment has begun, so every header in a transmit FIFO belongs to a begun
+segment and is followed by its 64 payload flits. An abort ends the stream at
+the end of the segment that has begun (section 4.3).
+
 3.3 Fabric write streams
 ------------------------
 
@@ -364,6 +370,7 @@ Address Name               Access Fields
 0x003   COMMAND            WO     [0] start, [1] abort, [2] clear_tables.
                                   Writing 1 acts. Reads 0.
 0x004   STATUS             RO     [0] busy, [1] done, [2] clearing,
+                                  [3] draining (section 4.3),
                                   [7:4] link_up[3:0], [14:8] entries_free
                                   (reset value TRACKER_ENTRIES)
 0x005   ERROR              RW1C   error flags, table in section 6
@@ -408,8 +415,11 @@ start          Accepted when enable is 1 and busy and clearing are 0, else
                chunks 0 to 63 of transfer ``xfer_id``.
 abort          Stops allocation and launch and frees every entry. busy and
                done become 0. A segment that a read stream has begun is taken
-               to its beat 63 and sent, no further descriptor is issued, and
-               the transmit FIFOs drain. ``COMPLETE_*`` keep their values.
+               to its beat 63 and sent, every segment that has not begun is
+               dropped with its descriptor, and the transmit FIFOs drain.
+               ``STATUS.draining`` is high until the begun segments are
+               written. ``COMPLETE_*`` keep their values. The abort
+               in detail is given below.
 clear_tables   Writes zero to every entry of the split table, row map and
                credit table in about 256 core cycles, with ``STATUS.clearing``
                high meanwhile. Refused while busy (``ERROR.start_refused``).
@@ -421,6 +431,68 @@ clear_tables, start. If abort is set, only the abort acts, and the other bits
 are ignored without an error. Otherwise, if clear_tables is set, the clear acts
 (or is refused while busy), and a start in the same write is refused with
 ``ERROR.start_refused``. Neither start nor abort clears the counters.
+
+An abort acts in one core cycle, the abort cycle. The table below gives its
+effect on each part of a transfer that is still in flight.
+
+=========================== ====================================================
+Part                        Effect of the abort
+=========================== ====================================================
+Read stream S               ``fab_inS_ready`` is low in the abort cycle and in
+                            the cycle after. If the
+                            beats that stream S has transferred since the last
+                            core reset are not a multiple of 64, the stream
+                            has begun a segment, and the block takes exactly
+                            the beats up to its beat 63. It then holds
+                            ``fab_inS_ready`` low until a start has issued new
+                            descriptors. A beat that the fabric offers and the
+                            block does not take is withdrawn by the fabric.
+                            A beat transferred in the cycle before the abort
+                            cycle counts as transferred, also when it is beat
+                            0 of a segment.
+Begun segment               Finished as in a transfer: its header (if not yet
+                            written) and its 64 payload flits enter both
+                            transmit FIFOs of the pair and are sent. Its
+                            descriptor was issued before the abort. A segment
+                            that the packer drops because a link is down
+                            (section 8.2) is still read to its beat 63.
+Header in a transmit FIFO   Cannot exist without its segment having begun
+                            (section 3.2), so it is always followed by its
+                            payload.
+Queued descriptor whose     Dropped, in the split unit's queues and in the
+segment has not begun       packer's queue of two. Its segment is not read
+                            and not sent.
+Link partner                Receives whole DATA messages only: the header
+                            followed by 64 payload flits on each plane of the
+                            pair, for the begun segments alone.
+Write streams               Not stopped. Returns of the aborted transfer are
+                            written to the fabric while ``XFER.xfer_id`` is
+                            unchanged (section 3.8), and dropped once it holds
+                            the next transfer number.
+Counters                    ``SEGMENTS_SENT`` counts the begun segments when
+                            they are written. ``ERROR.fab_framing`` is checked
+                            on their beats as in a transfer. ``COMPLETE_*``
+                            and the other counters keep their values.
+=========================== ====================================================
+
+``STATUS.draining`` is 1 while ``STATUS.busy`` is 0 and a packer still holds a
+descriptor or expects a beat, which after an abort is until every begun segment
+has been taken from the fabric and written into the transmit FIFOs. It stays
+high while the fabric holds back a beat of a begun segment, while the transmit
+FIFOs are full, and while a link of the pair is down with a begun segment whose
+header is not yet written, until the link is up again. After a
+normal finish it is already 0. Software waits for ``draining`` to be 0 before
+it resets the fabric read sources to the next transfer's first row, writes the
+tables or starts again. A start while draining is not refused: the new
+transfer's segments follow the begun ones on the read streams, which the
+fabric source then has to follow without a gap in its row order.
+
+No status bit covers the write streams, because the block cannot know how
+many returns of the aborted transfer the peers still send: they come at the
+partner's pace after the abort. Software that needs the write streams quiet
+waits until ``SEGMENTS_RETURNED`` has caught up with ``SEGMENTS_SENT``, or
+writes ``XFER`` with the next transfer number first, so that later returns are
+dropped.
 
 Software writes ``XFER`` before every start. Every transfer takes a new number,
 the previous one plus 1 (modulo 64), also after a normal finish, so that the

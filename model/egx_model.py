@@ -84,6 +84,13 @@ def writeback_beat(xfer, slot, seg, beat, **poison):
     return odd << FLIT_BITS | even
 
 
+# Abort
+
+def begun_segments(beats):
+    # A segment has begun once its beat 0 has been transferred
+    return -(-beats // BEATS)
+
+
 # Transfer
 
 class Transfer:
@@ -144,6 +151,11 @@ class Transfer:
     def writeback(self, stream):
         return [(self.rows[s.slot] & 0x1FFF, s.seg, s.slot, s.chunk, s.peer)
                 for s in self.segments(stream)]
+
+    def segments_after_abort(self, beats):
+        """Segments of each pair sent when the transfer is aborted after the
+        given beats have been transferred on each read stream."""
+        return [list(self.segments(pair))[:begun_segments(beats[pair])] for pair in (0, 1)]
 
     def chunk_segments(self, chunk):
         rows = sum(count for (c, _), count in self.counts.items() if c == chunk)

@@ -92,6 +92,13 @@ def case_backpressure():
     return build(counts, 2, 8)
 
 
+def case_abort():
+    # Chunk 0 alone fills four segments of each stream, so a pair can idle
+    # while later chunks wait for their grants.
+    counts = {(0, 5): 2, (1, 9): 2, (2, 17): 2, (3, 40): 2, (5, 33): 2}
+    return build(counts, 4, 9)
+
+
 def case_random(seed, row_segments):
     rng = random.Random(seed)
     rows = max(8, 160 // row_segments)
@@ -107,6 +114,7 @@ CASES = {
     "sweep":        case_sweep,
     "long_run":     case_long_run,
     "backpressure": case_backpressure,
+    "abort":        case_abort,
     "random_11":    lambda: case_random(11, 8),
     "random_12":    lambda: case_random(12, 3),
 }

@@ -433,7 +433,10 @@ module egx_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
+  int withheld_segments;
+
   task automatic reset_all();
+    withheld_segments = 0;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     rst_reg_n  = 1'b0;
@@ -2034,6 +2037,427 @@ module egx_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Aborts while the packers are busy
+  // ---------------------------------------------------------------------------
+
+  // Mirror of the model's begun_segments
+  function automatic int begun_segments(longint beats);
+    return int'((beats + BEATS - 1) / BEATS);
+  endfunction
+
+  longint transfer_base [2];
+  longint abort_beats [2];
+  int     abort_begun [2];
+
+  function automatic longint stream_beats(int stream);
+    return stream == 0 ? u_source0.beats_taken : u_source1.beats_taken;
+  endfunction
+
+  function automatic void mark_transfer_base();
+    transfer_base[0] = u_source0.beats_taken;
+    transfer_base[1] = u_source1.beats_taken;
+  endfunction
+
+  // Stream counts in the abort cycle, written by the abort probe
+  longint forced_beats [2];
+
+  // Cuts every expectation down to the begun segments of each pair
+  function automatic void abort_taken(bit forced = 1'b0);
+    int keep;
+    for (int stream = 0; stream < 2; stream++) begin
+      abort_beats[stream] = (forced ? forced_beats[stream] : stream_beats(stream)) - transfer_base[stream];
+      abort_begun[stream] = begun_segments(abort_beats[stream]);
+      u_partner.end_transfer(2 * stream, abort_begun[stream]);
+      u_partner.end_transfer(2 * stream + 1, abort_begun[stream]);
+    end
+    u_source0.abort_at(transfer_base[0] + BEATS * abort_begun[0]);
+    u_source1.abort_at(transfer_base[1] + BEATS * abort_begun[1]);
+    // A segment that a sink is taking has already left its queue
+    keep = u_partner.returns_off ? 0 : abort_begun[0] - u_sink0.taken_index - int'(u_sink0.current_known);
+    while (u_sink0.queue.size() > (keep > 0 ? keep : 0)) begin
+      void'(u_sink0.queue.pop_back());
+    end
+    keep = u_partner.returns_off ? 0 : abort_begun[1] - u_sink1.taken_index - int'(u_sink1.current_known);
+    while (u_sink1.queue.size() > (keep > 0 ? keep : 0)) begin
+      void'(u_sink1.queue.pop_back());
+    end
+    note($sformatf("abort after stream beats %0d and %0d, segments begun %0d and %0d", abort_beats[0],
+                   abort_beats[1], abort_begun[0], abort_begun[1]));
+  endfunction
+
+  // Requests to the abort probe, which forces the abort in a core cycle that
+  // it picks by the target. Hits are counted per pair at the abort cycle.
+  localparam int TARGET_IDLE        = 0;
+  localparam int TARGET_ONE_BEGUN   = 1;
+  localparam int TARGET_TWO_BEGUN   = 2;
+  localparam int TARGET_BOUNDARY    = 3;
+  localparam int TARGET_HANDOVER    = 4;
+  localparam int TARGET_SEGMENT_END = 5;
+  localparam int TARGET_FIRST_BEAT  = 6;
+  localparam int TARGET_STALL_EVEN  = 7;
+  localparam int TARGET_STALL_ODD   = 8;
+  localparam int TARGET_LINK_HEADER = 9;
+  localparam int TARGET_LINK_DOWN   = 10;
+  localparam int TARGET_HEADER      = 11;
+  localparam int TARGET_ANY         = 12;
+  localparam int TARGETS            = 13;
+
+  localparam int STATES = 20;
+  string state_names [STATES] = '{
+    "0 descriptors, no segment in progress", "0 descriptors, segment in progress",
+    "1 descriptor, no segment in progress", "1 descriptor, segment in progress",
+    "2 descriptors, no segment in progress", "2 descriptors, segment in progress",
+    "owed 0", "owed 1 to 63", "owed 64", "owed 65 to 127", "owed 128",
+    "fabric ahead of the writer", "beat 0 taken in the cycle before",
+    "credit stall on the even plane alone", "credit stall on the odd plane alone",
+    "header written in the abort cycle", "header on the link before its payload",
+    "descriptor handed over in the abort cycle", "segment ending in the abort cycle",
+    "link down with a segment in progress"};
+
+  // A packer cannot drop the descriptor of a segment that it is still writing.
+  // A header waits in the packer for its segment's first beat, so its first
+  // payload flit follows it onto the link within a cycle or two and the forced
+  // decode seldom meets the gap. That state is counted but not required.
+  bit state_required [STATES] = '{1, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 1, 1};
+
+  int  state_hits [2][STATES];
+  bit  abort_requested = 1'b0;
+  int  abort_target;
+  int  abort_pair;
+  bit  abort_served    = 1'b0;
+
+  task automatic forced_abort(int target, int pair, int limit_cycles);
+    abort_target    = target;
+    abort_pair      = pair;
+    abort_served    = 1'b0;
+    abort_requested = 1'b1;
+    for (int cycle = 0; cycle < limit_cycles && !abort_served; cycle++) begin
+      @(negedge core_clk);
+    end
+    if (!abort_served) begin
+      abort_target = TARGET_ANY;
+      for (int cycle = 0; cycle < 200 && !abort_served; cycle++) begin
+        @(negedge core_clk);
+      end
+    end
+    abort_requested = 1'b0;
+    if (!abort_served) begin
+      fail("no abort probe forced the abort; the forced runs need the bench top egx_abort_tb");
+      finish_bench();
+    end
+    abort_taken(1'b1);
+  endtask
+
+  function automatic void check_state_hits();
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int state = 0; state < STATES; state++) begin
+        note($sformatf("pair %0d: %0d aborts with %s", pair, state_hits[pair][state], state_names[state]));
+        if (state_required[state] && state_hits[pair][state] == 0) begin
+          fail($sformatf("no abort on pair %0d with %s", pair, state_names[state]));
+        end
+      end
+    end
+  endfunction
+
+  // STATUS after an abort: busy and done 0, draining as expected
+  task automatic expect_abort_status(int draining, string what);
+    logic [31:0] status;
+    csr_read_word(REG_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("%s: STATUS %h, busy or done set after the abort", what, status));
+    end
+    if (draining >= 0 && status[3] != draining[0]) begin
+      fail($sformatf("%s: STATUS.draining %0d, expected %0d", what, status[3], draining));
+    end
+  endtask
+
+  task automatic wait_drained(string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      csr_read_word(REG_STATUS, status);
+      if (!status[3]) begin
+        break;
+      end
+    end
+    if (status[3] || status[1:0] != 2'b00) begin
+      fail($sformatf("%s: STATUS %h, still draining or busy", what, status));
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      if (stream_beats(stream) != transfer_base[stream] + BEATS * abort_begun[stream]) begin
+        fail($sformatf("%s: stream %0d took %0d beats of the aborted transfer, its begun segments hold %0d",
+                       what, stream, stream_beats(stream) - transfer_base[stream], BEATS * abort_begun[stream]));
+      end
+    end
+  endtask
+
+  // Returns of the aborted transfer land while XFER is unchanged. Segments
+  // that the partner keeps while its returns are off never come back, so
+  // they are carried until the next core reset.
+  task automatic wait_returns_home(string what, bit lossy = 1'b0);
+    logic [31:0] sent;
+    logic [31:0] returned;
+    csr_read_word(REG_SEGMENTS_SENT, sent);
+    for (int poll = 0; poll < 200; poll++) begin
+      csr_read_word(REG_SEGMENTS_RET, returned);
+      if (u_partner.returns_off || lossy || returned + 32'(withheld_segments) == sent) begin
+        break;
+      end
+    end
+    if (u_partner.returns_off || lossy) begin
+      wait_link_quiet(100, 20000);
+      csr_read_word(REG_SEGMENTS_RET, returned);
+      withheld_segments = int'(sent - returned);
+    end else if (returned + 32'(withheld_segments) != sent) begin
+      fail($sformatf("%s: SEGMENTS_RETURNED %0d never reached SEGMENTS_SENT %0d", what, returned, sent));
+    end
+    wait_link_quiet(100, 20000);
+    if (u_sink0.queue.size() != 0 || u_sink1.queue.size() != 0) begin
+      fail($sformatf("%s: %0d and %0d begun segments never written back", what, u_sink0.queue.size(),
+                     u_sink1.queue.size()));
+    end
+    for (int plane = 0; plane < 4; plane++) begin
+      if (u_partner.expect_queue[plane].size() != 0) begin
+        fail($sformatf("%s: plane %0d, %0d begun segments never sent", what, plane,
+                       u_partner.expect_queue[plane].size()));
+      end
+    end
+  endtask
+
+  // Everything that the abort leaves, then the tables are reloaded
+  task automatic finish_abort(int link_lost, string what);
+    logic [31:0] value;
+    wait_drained(what);
+    csr_read_word(REG_SEGMENTS_SENT, value);
+    // A link reset drops the segment that each pair was writing, which the
+    // bench cannot see from outside, so up to link_lost segments may be missing
+    if (value - sent_before > 32'(abort_begun[0] + abort_begun[1])
+        || value - sent_before + 32'(link_lost) < 32'(abort_begun[0] + abort_begun[1])) begin
+      fail($sformatf("%s: SEGMENTS_SENT grew by %0d, %0d segments had begun, of which up to %0d may be lost",
+                     what, value - sent_before, abort_begun[0] + abort_begun[1], link_lost));
+    end
+    if (link_lost != 0) begin
+      u_partner.clear_expectations();
+      u_sink0.flush();
+      u_sink1.flush();
+    end
+    wait_returns_home(what, link_lost != 0);
+    csr_read_word(REG_ERROR, value);
+    if (value[ERR_FAB_FRAMING] || (value & ~(link_lost != 0 ? 32'h108 : 32'h0)) != '0) begin
+      fail($sformatf("%s: ERROR %h after the abort", what, value));
+    end
+    if (value != '0) begin
+      clear_errors();
+    end
+    load_tables(active_case);
+    u_partner.forget_grant_order();
+  endtask
+
+  // Next transfer with the read sources held until well after the start
+  task automatic late_source_start(transfer_case tc, int xfer, int first_chunk, int last_chunk);
+    configure(tc, xfer);
+    arm(tc, xfer);
+    mark_transfer_base();
+    u_source0.hold = 1'b1;
+    u_source1.hold = 1'b1;
+    grant_chunks(tc, xfer, first_chunk, last_chunk);
+    u_source0.start_seen();
+    u_source1.start_seen();
+    start_transfer();
+  endtask
+
+  task automatic release_sources(int delay_cycles);
+    wait_core_cycles(delay_cycles);
+    u_source0.hold = 1'b0;
+    u_source1.hold = 1'b0;
+  endtask
+
+  task automatic wait_stream_beats(int stream, longint beats);
+    for (int cycle = 0; cycle < 20000 && stream_beats(stream) - transfer_base[stream] < beats; cycle++) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Aborts forced at the core side of the register block, one target a round
+  task automatic run_abort_cycle();
+    transfer_case tc;
+    int           xfer;
+    int           rounds;
+    tc = load_case("abort");
+    u_partner.return_latency = 30;
+    reset_all();
+    enable_all();
+    load_tables(tc);
+    active_case = tc;
+    xfer   = seed;
+    rounds = 2 * TARGETS - 2;
+    for (int round = 0; round < rounds; round++) begin
+      int  target;
+      int  pair;
+      int  link_lost;
+      bit  grant_rest;
+      int  stop [2];
+      target    = round % (TARGETS - 1);
+      pair      = (round / (TARGETS - 1) + round) % 2;
+      link_lost = 0;
+      u_partner.returns_off = (round % 3 == 2);
+      u_source0.offer_past_end = draw(0, 1);
+      u_source1.offer_past_end = draw(0, 1);
+      u_source0.stall_permille = target == TARGET_SEGMENT_END ? 0 : draw(0, 1) * 200;
+      u_source1.stall_permille = target == TARGET_SEGMENT_END ? 0 : draw(0, 1) * 200;
+      stop = '{-1, -1};
+      grant_rest = 1'b1;
+      case (target)
+        TARGET_IDLE, TARGET_HANDOVER: grant_rest = 1'b0;
+        TARGET_ONE_BEGUN: begin
+          stop[pair] = BEATS * 3 + draw(1, 62);
+          grant_rest = 1'b0;
+        end
+        TARGET_TWO_BEGUN: stop[pair] = BEATS + draw(1, 62);
+        TARGET_BOUNDARY:  stop[pair] = BEATS * draw(1, 2);
+        TARGET_LINK_DOWN: stop[pair] = BEATS + draw(5, 40);
+        TARGET_LINK_HEADER: stop[pair] = BEATS * 2;
+        default: ;
+      endcase
+      note($sformatf("round %0d: target %0d on pair %0d, transfer %0d", round, target, pair, xfer));
+      late_source_start(tc, xfer, 0, grant_rest ? 63 : 0);
+      for (int stream = 0; stream < 2; stream++) begin
+        if (stop[stream] >= 0) begin
+          if (stream == 0) begin
+            u_source0.stop_beat = transfer_base[0] + stop[0];
+          end else begin
+            u_source1.stop_beat = transfer_base[1] + stop[1];
+          end
+        end
+      end
+      release_sources(round == 0 ? 20 : draw(300, 900));
+
+      case (target)
+        TARGET_IDLE: begin
+          wait_stream_beats(pair, BEATS * 4);
+          wait_core_cycles(200);
+        end
+        TARGET_HANDOVER: begin
+          wait_stream_beats(pair, BEATS * 4);
+          wait_core_cycles(200);
+          grant_chunks(tc, xfer, 1, 63);
+        end
+        TARGET_STALL_EVEN, TARGET_STALL_ODD, TARGET_LINK_HEADER: begin
+          wait_stream_beats(pair, BEATS * draw(1, 2) + draw(0, 30));
+          u_partner.credits_held[2 * pair + (target == TARGET_STALL_ODD)] = 1'b1;
+        end
+        TARGET_LINK_DOWN: begin
+          wait_stream_beats(pair, stop[pair]);
+          wait_core_cycles(20);
+          #(0.05 * draw(1, 9));
+          rst_link_n = 1'b0;
+          u_sink0.lossy = 1'b1;
+          u_sink1.lossy = 1'b1;
+        end
+        default: wait_stream_beats(pair, draw(1, 40));
+      endcase
+      forced_abort(target, pair, 6000);
+
+      // The begun segment waits in the fabric, so the block is still draining
+      if (stop[pair] >= 0 && stop[pair] % BEATS != 0 && target != TARGET_LINK_DOWN) begin
+        expect_abort_status(1, $sformatf("round %0d, begun segment held in the fabric", round));
+      end
+      for (int plane = 0; plane < 4; plane++) begin
+        u_partner.credits_held[plane] = 1'b0;
+      end
+      if (target == TARGET_LINK_DOWN) begin
+        wait_link_cycles(draw(20, 60));
+        rst_link_n = 1'b1;
+        link_lost = 2;
+      end
+      u_source0.stop_beat = -1;
+      u_source1.stop_beat = -1;
+      finish_abort(link_lost, $sformatf("round %0d", round));
+      if (target == TARGET_IDLE) begin
+        expect_abort_status(0, $sformatf("round %0d, nothing in flight", round));
+      end
+      xfer = (xfer + 1) % 64;
+    end
+
+    // Last transfer runs to its end
+    u_partner.returns_off    = 1'b0;
+    u_source0.stall_permille = 0;
+    u_source1.stall_permille = 0;
+    late_source_start(tc, xfer, 0, 63);
+    release_sources(2000);
+    wait_done(60.0);
+    check_transfer_end(32'h0, 0, 0);
+    check_state_hits();
+  endtask
+
+  // Aborts through the register port with each stream held at a chosen beat
+  task automatic abort_held(transfer_case tc, int xfer, int stop0, int stop1, string what);
+    int draining;
+    late_source_start(tc, xfer, 0, 63);
+    u_source0.stop_beat = transfer_base[0] + stop0;
+    u_source1.stop_beat = transfer_base[1] + stop1;
+    release_sources(draw(200, 600));
+    wait_stream_beats(0, stop0);
+    wait_stream_beats(1, stop1);
+    wait_core_cycles(100);
+    csr_write_word(REG_COMMAND, 32'h2);
+    abort_taken();
+    draining = (stop0 % BEATS != 0 || stop1 % BEATS != 0) ? 1 : 0;
+    expect_abort_status(draining, {what, ", streams held"});
+    wait_core_cycles(draw(50, 400));
+    u_source0.stop_beat = -1;
+    u_source1.stop_beat = -1;
+    finish_abort(0, what);
+    expect_abort_status(0, {what, ", drained"});
+  endtask
+
+  // Abort through the register port while both streams run freely. The abort
+  // acts at some cycle of the access, so the begun segments are read after it.
+  task automatic abort_running(transfer_case tc, int xfer, string what);
+    late_source_start(tc, xfer, 0, 63);
+    release_sources(draw(200, 600));
+    wait_stream_beats(0, draw(70, 300));
+    csr_write_word(REG_COMMAND, 32'h2);
+    u_source0.hold = 1'b1;
+    u_source1.hold = 1'b1;
+    wait_core_cycles(4);
+    abort_taken();
+    u_source0.hold = 1'b0;
+    u_source1.hold = 1'b0;
+    finish_abort(0, what);
+  endtask
+
+  task automatic run_abort_busy();
+    transfer_case tc;
+    tc = load_case("abort");
+
+    // Held streams alone decide where each abort falls
+    u_sink0.ready_permille          = 1000;
+    u_sink1.ready_permille          = 1000;
+    u_source0.stall_permille        = 0;
+    u_source1.stall_permille        = 0;
+    u_partner.stall_permille        = 0;
+    u_partner.credit_pause_permille = 0;
+    u_partner.tx_credit_delay_min   = 15;
+    u_partner.rx_credit_delay_min   = 15;
+    u_partner.return_latency        = 30;
+    reset_all();
+    enable_all();
+    load_tables(tc);
+    active_case = tc;
+    abort_held(tc, 20, BEATS + 17, BEATS * 2, "abort with stream 0 inside a segment");
+    abort_held(tc, 21, BEATS * 3, BEATS * 2 + 40, "abort with stream 1 inside a segment");
+    u_partner.returns_off = 1'b1;
+    abort_held(tc, 22, BEATS * 2 + 63, BEATS + 1, "abort with both streams inside a segment");
+    u_partner.returns_off = 1'b0;
+    abort_held(tc, 23, BEATS * 2, BEATS * 3, "abort with both streams at a boundary");
+    abort_running(tc, 24, "abort while both streams run");
+    late_source_start(tc, 25, 0, 63);
+    release_sources(3000);
+    wait_done(60.0);
+    check_transfer_end(32'h0, 0, 0);
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2051,13 +2475,17 @@ module egx_tb;
       "reset_core":    run_reset_core();
       "reset_link":    run_reset_link();
       "reset_reg":     run_reset_reg();
-      "hold_fabric":   run_hold_fabric();
+      "hold_fabric":   begin
+                         run_hold_fabric();
+                         run_abort_busy();
+                       end
       "grant_order":   run_grant_order();
       "pair_mismatch": run_pair_mismatch();
       "late_enable":   run_late_enable();
       "back_to_back":  run_back_to_back();
       "long_run":      run_long_run();
       "random":        run_random();
+      "abort_cycle":   run_abort_cycle();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

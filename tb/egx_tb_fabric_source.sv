@@ -22,8 +22,19 @@ module egx_tb_fabric_source
   bit          frozen         = 1'b0;
   logic [31:0] random_state   = 32'h0BAD_F00D;
 
+  // Abort controls. stop_beat holds the stream before that beat of the
+  // stream count, and hold keeps valid low, withdrawing a beat on offer.
+  longint      stop_beat      = -1;
+  bit          hold           = 1'b0;
+  bit          offer_past_end = 1'b0;
+
   // State
   segment_t    queue [$];
+  longint      beats_taken    = 0;
+  bit          took_first_beat;
+  bit          aborted        = 1'b0;
+  longint      end_beat;
+  int          idle_ready;
   int          beat;
   int          errors;
   int          reset_edges;
@@ -45,6 +56,18 @@ module egx_tb_fabric_source
     queue.delete();
     beat    = 0;
     restart = 1'b1;
+  endfunction
+
+  // The block takes the rest of a begun segment and nothing more until the
+  // next start issues descriptors
+  function automatic void abort_at(longint end_at);
+    aborted    = 1'b1;
+    end_beat   = end_at;
+    idle_ready = 0;
+  endfunction
+
+  function automatic void start_seen();
+    aborted = 1'b0;
   endfunction
 
   function automatic bit drained();
@@ -100,6 +123,17 @@ module egx_tb_fabric_source
         report("ready high with no row left in the transfer");
       end
 
+      took_first_beat = 1'b0;
+      if (aborted && rst_core_n && ready === 1'b1 && beats_taken >= end_beat) begin
+        idle_ready++;
+        if (idle_ready == 3) begin
+          report($sformatf("ready high after the begun segment of the aborted transfer ended at stream beat %0d",
+                           end_beat));
+        end
+      end else begin
+        idle_ready = 0;
+      end
+
       if (!rst_core_n) begin
         valid <= 1'b0;
         beat = 0;
@@ -111,6 +145,13 @@ module egx_tb_fabric_source
         end
       end else begin
         if (valid && ready === 1'b1) begin
+          if (aborted && beats_taken >= end_beat) begin
+            report($sformatf("stream beat %0d taken after the abort, past the begun segment that ended at %0d (slot %0d seg %0d beat %0d not begun)",
+                             beats_taken, end_beat, queue.size() != 0 ? queue[0].slot : 0,
+                             queue.size() != 0 ? queue[0].seg : 0, beat));
+          end
+          took_first_beat = beat == 0;
+          beats_taken++;
           beat++;
           if (beat == BEATS) begin
             beat = 0;
@@ -123,8 +164,14 @@ module egx_tb_fabric_source
           offer = !valid;
         end
 
-        // A raised valid stays up with the same beat until it is taken
-        if (offer) begin
+        // A raised valid stays up with the same beat until it is taken, unless
+        // the bench holds the stream or the transfer was aborted
+        if (hold || (stop_beat >= 0 && beats_taken >= stop_beat)
+            || (aborted && !offer_past_end && beats_taken >= end_beat)) begin
+          valid <= 1'b0;
+          data  <= '0;
+          last  <= 1'b0;
+        end else if (offer) begin
           draw = next_random(random_state);
           if (queue.size() != 0 && !(stall_permille > 0 && int'(draw % 1000) < stall_permille)) begin
             valid <= 1'b1;

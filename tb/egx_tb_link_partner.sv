@@ -43,6 +43,10 @@ module egx_tb_link_partner
   // Set in test mode, when the link ports carry no protocol
   bit          frozen                = 1'b0;
 
+  // Credits kept back on chosen planes, and returns left out
+  bit          credits_held [4]      = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit          returns_off           = 1'b0;
+
   // Transfer whose launches are checked against the grants sent
   int          armed_xfer            = -1;
   logic [63:0] need_mask [64];
@@ -55,6 +59,8 @@ module egx_tb_link_partner
   int          errors;
 
   header_t     expect_queue [4][$];
+  header_t     unbegun_queue [4][$];
+  int          headers_taken [4];
   bit          lossy [4];
   message_t    message_queue [4][$];
 
@@ -158,7 +164,24 @@ module egx_tb_link_partner
   function automatic void clear_expectations();
     for (int plane = 0; plane < 4; plane++) begin
       expect_queue[plane].delete();
+      unbegun_queue[plane].delete();
+      headers_taken[plane] = 0;
       lossy[plane] = 1'b0;
+    end
+  endfunction
+
+  // After an abort only the begun segments of the pair come, so the rest of
+  // the expected headers move aside and are reported if they are ever sent
+  function automatic void end_transfer(int plane, int begun);
+    int left;
+    left = begun - headers_taken[plane];
+    if (left < 0) begin
+      report($sformatf("plane %0d sent %0d headers of the aborted transfer, but only %0d segments had begun",
+                       plane, headers_taken[plane], begun));
+      left = 0;
+    end
+    while (expect_queue[plane].size() > left) begin
+      unbegun_queue[plane].push_front(expect_queue[plane].pop_back());
     end
   endfunction
 
@@ -287,7 +310,13 @@ module egx_tb_link_partner
         end
       end
     end
-    if (!found) begin
+    if (found) begin
+      headers_taken[plane]++;
+    end else if (unbegun_queue[plane].size() != 0 && unbegun_queue[plane][0] == head) begin
+      void'(unbegun_queue[plane].pop_front());
+      report($sformatf("plane %0d sent the header of a segment that had not begun at the abort: %s", plane,
+                       header_text(head)));
+    end else begin
       if (expect_queue[plane].size() != 0) begin
         report($sformatf("plane %0d header %s, expected %s", plane, header_text(head),
                          header_text(expect_queue[plane][0])));
@@ -343,7 +372,9 @@ module egx_tb_link_partner
       halves_seen[key] = 2'b00;
     end
     halves_seen[key][plane[0]] = 1'b1;
-    if (halves_seen[key] == 2'b11) begin
+    if (halves_seen[key] == 2'b11 && returns_off) begin
+      halves_seen.delete(key);
+    end else if (halves_seen[key] == 2'b11) begin
       halves_seen.delete(key);
       back      = head;
       back.kind = TYPE_RETURN;
@@ -434,7 +465,8 @@ module egx_tb_link_partner
         if (credit_pause_permille > 0 && cycle >= credit_pause_end[plane] && draw(0, 999) < credit_pause_permille) begin
           credit_pause_end[plane] = cycle + draw(40, 160);
         end
-        if (credit_due[plane].size() != 0 && credit_due[plane][0] <= cycle && cycle >= credit_pause_end[plane]) begin
+        if (credit_due[plane].size() != 0 && credit_due[plane][0] <= cycle && cycle >= credit_pause_end[plane]
+            && !credits_held[plane]) begin
           void'(credit_due[plane].pop_front());
           tx_credit_next[plane] = 1'b1;
         end

@@ -76,8 +76,16 @@ ir-a1 and ir-a2 (`runs/route_ir_grid.rst`).
 
 Open: nothing in `signoff/pending`. Review finding R4-1 (`doc/design_review.rst`) is
 open: an abort leaves up to two queued segments in the packer, which are still read and
-sent against the interface specification (section 4.3). It was found by reading the RTL
-and is not yet reproduced by a test; a fix changes the frozen RTL and needs a new layout.
+sent against the interface specification (section 4.3). A fix changes the frozen RTL and
+needs a new layout.
+
+Listed misses on the RTL of this commit, which reproduce R4-1:
+
+- Bench run `test=hold_fabric,seed=5` fails in its abort phase: "plane 2 sent 3 headers
+  of the aborted transfer, but only 2 segments had begun".
+- Extra bench `egx_abort_tb`, runs `test=abort_cycle,seed=14` and `seed=15`, fail with
+  "fab_in0_ready high in the abort cycle" (seed 14) and "fab_in1_ready high in the abort
+  cycle" (seed 15), then "STATUS.draining 0, expected 1" in their first round.
 
 Known deviations and weaknesses, kept and measured:
 
