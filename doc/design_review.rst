@@ -17,8 +17,9 @@ is listed below with its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 
 The testbench has twelve runs: workload, reset_core, reset_link, reset_reg,
-hold_fabric, grant_order, pair_mismatch, late_enable, back_to_back, long_run
-and random (two seeds). The model counterexamples are kept as test cases and
+hold_fabric (with aborts while the streams are busy), grant_order,
+pair_mismatch, late_enable, back_to_back, long_run and random (two seeds). The
+extra bench egx_abort_tb forces aborts in chosen core cycles. The model counterexamples are kept as test cases and
 replayed by grant_order (credit collision), late_enable (grant lead) and
 pair_mismatch (pair order). All twelve runs pass on the RTL. The capture
 findings are also covered by the project's own netlist checks (checks/capture,
@@ -259,16 +260,21 @@ checks/scan).
        cannot tell where the aborted stream ends, and the next transfer's
        beats can be framed wrongly.
      - Serious
-     - Open. Found by reading the RTL (``egx_packer.sv`` against
-       ``egx_split.sv``) while listing every place where requests meet on one
-       resource. Not reproduced by a test, because the testbench aborts only
-       while the streams are quiet. A fix changes the frozen RTL and needs a
-       new layout, so release 1.0 keeps the specification as it stands and
-       lists the deviation.
+     - Fixed in release 1.1. An abort is seen by the packer in three cycles:
+       the cycle before it (the decoded command write), which holds ready
+       low in the abort cycle, the abort cycle, which holds it low in the
+       cycle after, and the cycle after, a new register in the register
+       block. In the cycle after, owed_q holds every beat taken, so its low
+       six bits are the rest of the begun segment and each 64 above them is
+       a queued descriptor not begun, which the packer drops from its queue.
+       A header is written only once its segment's first beat has been
+       taken, so no header waits in a transmit FIFO for a segment that the
+       abort ends. STATUS.draining shows the packers' remaining work. The
+       change went into release 1.0's routed layout as a functional ECO.
      - Bench run hold_fabric (aborts through the register port while the
        streams are held at chosen beats) and the extra bench egx_abort_tb
        (aborts forced in chosen core cycles, runs abort_cycle with seeds 14
-       and 15). Both fail on this RTL.
+       and 15). Both failed on release 1.0's RTL and pass on release 1.1's.
    * - R4-2
      - A flit that reaches a full receive FIFO, which a partner can cause
        only by sending without a credit, is lost without an error flag.

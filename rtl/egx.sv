@@ -99,6 +99,9 @@ module egx #(
   logic [2:0]       cfg_rseg_m1;
   logic             cmd_start;
   logic             cmd_abort;
+  logic             cmd_abort_next;
+  logic             cmd_abort_after;
+  logic [1:0]       packer_active;
   logic             cmd_clear;
   logic             tbl_valid;
   logic             tbl_write;
@@ -418,6 +421,8 @@ module egx #(
     .cfg_rseg_m1           (cfg_rseg_m1),
     .cmd_start             (cmd_start),
     .cmd_abort             (cmd_abort),
+    .cmd_abort_next        (cmd_abort_next),
+    .cmd_abort_after       (cmd_abort_after),
     .cmd_clear             (cmd_clear),
     .clear_busy            (tables_clearing),
     .tbl_valid             (tbl_valid),
@@ -431,6 +436,7 @@ module egx #(
     .complete_chunk        (complete_chunk),
     .busy                  (busy),
     .done                  (done),
+    .packers_active        (|packer_active),
     .entries_free          (entries_free),
     .link_up               (link_up),
     .err_fab_framing       (err_fab_framing),
@@ -579,6 +585,10 @@ module egx #(
   egx_packer u_packer0 (
     .clk               (core_common_clk),
     .rst_n             (core_rst_n),
+    .abort_next        (cmd_abort_next),
+    .abort             (cmd_abort),
+    .abort_after       (cmd_abort_after),
+    .active            (packer_active[0]),
     .fab_in_data       (fab_in0_data),
     .fab_in_valid      (fab_in0_valid),
     .fab_in_last       (fab_in0_last),
@@ -601,6 +611,10 @@ module egx #(
   egx_packer u_packer1 (
     .clk               (core_common_clk),
     .rst_n             (core_rst_n),
+    .abort_next        (cmd_abort_next),
+    .abort             (cmd_abort),
+    .abort_after       (cmd_abort_after),
+    .active            (packer_active[1]),
     .fab_in_data       (fab_in1_data),
     .fab_in_valid      (fab_in1_valid),
     .fab_in_last       (fab_in1_last),

@@ -21,6 +21,8 @@ module egx_csr (
   output logic [2:0]      cfg_rseg_m1,
   output logic            cmd_start,
   output logic            cmd_abort,
+  output logic            cmd_abort_next,
+  output logic            cmd_abort_after,
   output logic            cmd_clear,
   input  logic            clear_busy,
 
@@ -36,6 +38,7 @@ module egx_csr (
   input  logic [5:0]      complete_chunk,
   input  logic            busy,
   input  logic            done,
+  input  logic            packers_active,
   input  logic [6:0]      entries_free,
   input  logic [3:0]      link_up,
 
@@ -284,7 +287,7 @@ module egx_csr (
       ADDR_ID:                read_value = ID_VALUE;
       ADDR_CONTROL:           read_value = {24'd0, plane_enable_q, 3'd0, enable_q};
       ADDR_XFER:              read_value = {21'd0, rseg_m1_q, 2'd0, xfer_q};
-      ADDR_STATUS:            read_value = {17'd0, entries_free, link_up, 1'b0, clearing, done, busy};
+      ADDR_STATUS:            read_value = {17'd0, entries_free, link_up, packers_active & ~busy, clearing, done, busy};
       ADDR_ERROR:             read_value = {23'd0, error_q};
       ADDR_DROPPED_GRANTS:    read_value = {16'd0, dropped_grants_q};
       ADDR_DROPPED_RETURNS:   read_value = {16'd0, dropped_returns_q};
@@ -355,6 +358,7 @@ module egx_csr (
   logic start_refused;
 
   assign command       = decode & access_write_q & (access_addr_q == ADDR_COMMAND);
+  assign cmd_abort_next = command & access_wdata_q[1];
   // A start written together with clear_tables is always refused, so the
   // clear acts alone.
   assign start_refused = command & ~access_wdata_q[1]
@@ -363,14 +367,16 @@ module egx_csr (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cmd_start <= 1'b0;
-      cmd_abort <= 1'b0;
-      cmd_clear <= 1'b0;
+      cmd_start       <= 1'b0;
+      cmd_abort       <= 1'b0;
+      cmd_abort_after <= 1'b0;
+      cmd_clear       <= 1'b0;
     end else begin
-      cmd_abort <= command & access_wdata_q[1];
-      cmd_clear <= command & ~access_wdata_q[1] & access_wdata_q[2] & ~busy;
-      cmd_start <= command & ~access_wdata_q[1] & ~access_wdata_q[2] & access_wdata_q[0]
-                 & enable_q & ~busy & ~clearing;
+      cmd_abort       <= cmd_abort_next;
+      cmd_abort_after <= cmd_abort;
+      cmd_clear       <= command & ~access_wdata_q[1] & access_wdata_q[2] & ~busy;
+      cmd_start       <= command & ~access_wdata_q[1] & ~access_wdata_q[2] & access_wdata_q[0]
+                       & enable_q & ~busy & ~clearing;
     end
   end
 

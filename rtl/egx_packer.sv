@@ -6,6 +6,12 @@ module egx_packer (
   input  logic                  clk,
   input  logic                  rst_n,
 
+  // Abort: the cycle before, the abort cycle and the cycle after
+  input  logic                  abort_next,
+  input  logic                  abort,
+  input  logic                  abort_after,
+  output logic                  active,
+
   // Fabric read stream
   input  logic [511:0]          fab_in_data,
   input  logic                  fab_in_valid,
@@ -102,11 +108,17 @@ module egx_packer (
   logic [1:0]   desc_count_q;
   logic         desc_take;
   logic         desc_pop;
+  logic [1:0]   desc_cut;
+  logic [1:0]   desc_count_next;
   desc_t        desc_head;
 
   assign desc_ready = (desc_count_q != 2'(DESC_DEPTH));
   assign desc_take  = desc_valid & desc_ready;
   assign desc_head  = desc_q[desc_rd_q];
+
+  // An abort drops the newest descriptors, those whose segments the read
+  // stream has not begun
+  assign desc_count_next = desc_count_q + {1'b0, desc_take} - {1'b0, desc_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,13 +126,11 @@ module egx_packer (
       desc_rd_q    <= 1'b0;
       desc_count_q <= 2'd0;
     end else begin
-      if (desc_take) begin
-        desc_wr_q <= ~desc_wr_q;
-      end
+      desc_wr_q    <= desc_wr_q ^ desc_take ^ desc_cut[0];
       if (desc_pop) begin
         desc_rd_q <= ~desc_rd_q;
       end
-      desc_count_q <= desc_count_q + {1'b0, desc_take} - {1'b0, desc_pop};
+      desc_count_q <= desc_count_next - desc_cut;
     end
   end
 
@@ -187,6 +197,13 @@ module egx_packer (
   // Beats still expected for the descriptors taken so far
   assign owed_next = owed_q + (desc_take ? 8'd64 : 8'd0) - {7'd0, beat_in};
 
+  // Ready is low in the abort cycle and the cycle after, and no descriptor
+  // follows the abort cycle, so in the cycle after owed_q holds every beat
+  // taken. Its low six bits are then the rest of the segment that the stream
+  // has begun, and each 64 above them is a segment not yet begun. The cut is
+  // taken from the registers there, which keeps it off the adder's path.
+  assign desc_cut = abort_after ? owed_q[7:6] : 2'd0;
+
   // Ready reaches the pin a cycle late and its beat lands a cycle later still,
   // so it stays high only if the buffer can hold both beats that may be on the way
   always_ff @(posedge clk) begin
@@ -194,11 +211,14 @@ module egx_packer (
       owed_q  <= 8'd0;
       ready_q <= 1'b0;
     end else begin
-      owed_q  <= owed_next;
-      ready_q <= (owed_next > {7'd0, ready_q}) &
+      owed_q  <= {owed_next[7:6] & ~desc_cut, owed_next[5:0]};
+      ready_q <= ~abort_next & ~abort & ~(abort_after & (owed_q[5:0] == 6'd0)) &
+                 (owed_next > {7'd0, ready_q}) &
                  (({1'b0, beat_count_next} + {2'd0, ready_q}) < 3'(BEAT_DEPTH));
     end
   end
+
+  assign active = (desc_count_q != 2'd0) | (owed_q != 8'd0);
 
   // ---------------------------------------------------------------------------
   // Segment writer
@@ -219,7 +239,9 @@ module egx_packer (
   assign links_up = &w_up;
   assign room     = &w_ready;
 
-  assign write_header = ~in_segment_q & (desc_count_q != 2'd0) & room;
+  // A header waits for the segment's first beat, so that an abort never
+  // leaves a header without its segment in the transmit FIFOs
+  assign write_header = ~in_segment_q & (desc_count_q != 2'd0) & room & beat_avail;
   assign write_beat   = in_segment_q & ~discard_q & room & beat_avail;
   assign drop_beat    = in_segment_q & (discard_q | ~links_up) & beat_avail;
   assign consume      = write_beat | drop_beat;
@@ -270,6 +292,10 @@ module egx_packer (
   assign w_data[0] = in_segment_q ? beat_data[255:0]   : header_even;
   assign w_data[1] = in_segment_q ? beat_data[511:256] : header_odd;
 
-  a_owed_bound : assert property (@(posedge clk) disable iff (!rst_n) owed_q <= 8'd128);
+  a_owed_bound  : assert property (@(posedge clk) disable iff (!rst_n) owed_q <= 8'd128);
+  a_abort_ready : assert property (@(posedge clk) disable iff (!rst_n) (abort | abort_after) |-> !ready_q);
+  a_abort_next  : assert property (@(posedge clk) disable iff (!rst_n) abort_next |=> abort);
+  a_abort_after : assert property (@(posedge clk) disable iff (!rst_n) abort |=> abort_after);
+  a_abort_quiet : assert property (@(posedge clk) disable iff (!rst_n) abort_after |-> !desc_valid && !beat_in);
 
 endmodule

@@ -63,7 +63,9 @@ figures.
 
 The RTL is frozen at commit 6905531 (plan, section 12). From there on an RTL change
 needs a reason from a sign-off report, a review finding or a failing test, written in
-its commit. No RTL changed for release 1.0.
+its commit. No RTL changed for release 1.0. Release 1.1 changes the packer, the
+register block and their wiring for review finding R4-1, whose runs failed on the frozen
+RTL, and goes into release 1.0's routed layout as a functional ECO.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and review table
 (`doc/design_review.rst`), the protocol models (`make model`), the full RTL with the
@@ -74,18 +76,9 @@ tree on, a scripted ECO stage, and the hand-off views with their integration not
 The static drop at SS is within the block's share after the supply grid work of runs
 ir-a1 and ir-a2 (`runs/route_ir_grid.rst`).
 
-Open: nothing in `signoff/pending`. Review finding R4-1 (`doc/design_review.rst`) is
-open: an abort leaves up to two queued segments in the packer, which are still read and
-sent against the interface specification (section 4.3). A fix changes the frozen RTL and
-needs a new layout.
-
-Listed misses on the RTL of this commit, which reproduce R4-1:
-
-- Bench run `test=hold_fabric,seed=5` fails in its abort phase: "plane 2 sent 3 headers
-  of the aborted transfer, but only 2 segments had begun".
-- Extra bench `egx_abort_tb`, runs `test=abort_cycle,seed=14` and `seed=15`, fail with
-  "fab_in0_ready high in the abort cycle" (seed 14) and "fab_in1_ready high in the abort
-  cycle" (seed 15), then "STATUS.draining 0, expected 1" in their first round.
+Open: nothing in `signoff/pending`. Review finding R4-1 (`doc/design_review.rst`),
+an abort that left up to two queued segments in the packer, is fixed in release 1.1
+(RTL change after the freeze, see below).
 
 Known deviations and weaknesses, kept and measured:
 
