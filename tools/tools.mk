@@ -43,24 +43,36 @@ SYNTH_INPUTS := $(SYNTH_RTL) $(sort $(wildcard constraints/*.sdc constraints/*.t
 # -----------------------------------------------------------------------------
 # The stamp is checked on every call but rewritten only when the content of an
 # input or a setting changes, so a new date alone does not redo the netlist.
-$(SYNTH_DIR)/inputs.stamp: FORCE
-	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must name the flow scripts' folder, which holds the platform"; exit 1; }
-	@mkdir -p $(SYNTH_DIR)
-	@printf '%s\n' "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "effort=$(SYNTH_EFFORT)" $(SYNTH_LIBS) > $(SYNTH_DIR)/settings.txt
-	@python3 flow/stamp.py $@ $(SYNTH_INPUTS) $(SYNTH_DIR)/settings.txt
+# One rule pair per netlist: $(1) folder, $(2) RTL files
+define synth_rules
+$(1)/inputs.stamp: FORCE
+	@test -n "$$(FLOW_HOME)" || { echo "FLOW_HOME must name the flow scripts' folder, which holds the platform"; exit 1; }
+	@mkdir -p $(1)
+	@printf '%s\n' "TRACKER_ENTRIES=$$(TRACKER_ENTRIES)" "effort=$$(SYNTH_EFFORT)" $$(SYNTH_LIBS) > $(1)/settings.txt
+	@python3 flow/stamp.py $$@ $(2) $$(filter-out $$(SYNTH_RTL),$$(SYNTH_INPUTS)) $(1)/settings.txt
 
-$(SYNTH_DIR)/egx.v: $(SYNTH_DIR)/inputs.stamp
-	@echo "synthesis: egx with $(TRACKER_ENTRIES) tracker entries, effort $(SYNTH_EFFORT)"
+$(1)/egx.v: $(1)/inputs.stamp
+	@echo "synthesis: egx with $$(TRACKER_ENTRIES) tracker entries, effort $$(SYNTH_EFFORT), into $(1)"
 	@SYNTH_TOP=egx \
-	SYNTH_LIBS="$(SYNTH_LIBS)" \
-	SYNTH_RTL="$(SYNTH_RTL)" \
-	SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_PARAMS="TRACKER_ENTRIES=$(TRACKER_ENTRIES)" \
-	SYNTH_OUT=$(SYNTH_DIR) \
-	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(SYNTH_DIR)/summary.txt
+	SYNTH_LIBS="$$(SYNTH_LIBS)" \
+	SYNTH_RTL="$(2)" \
+	SYNTH_SDC=$$(SYNTH_SDC) \
+	SYNTH_PARAMS="TRACKER_ENTRIES=$$(TRACKER_ENTRIES)" \
+	SYNTH_OUT=$(1) \
+	SYNTH_THREADS=$$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$$(SYNTH_EFFORT) \
+	$$(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@cat $(1)/summary.txt
+endef
+
+# The RTL as it stands
+$(eval $(call synth_rules,$(SYNTH_DIR),$(SYNTH_RTL)))
+
+# Release 1.0's RTL, the base that the layout is built from and the
+# functional ECO then patches
+SYNTH_BASE_DIR := $(BUILD)/synth_base
+SYNTH_BASE_RTL := $(foreach file,$(SYNTH_RTL),$(or $(wildcard eco/rtl_1_0/$(notdir $(file))),$(file)))
+$(eval $(call synth_rules,$(SYNTH_BASE_DIR),$(SYNTH_BASE_RTL)))
 
 # -----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
@@ -107,8 +119,9 @@ $(EQUIV_FINAL_DIR)/final.pass: $(FLOW_BUILD)/final.v $(SYNTH_DIR)/inputs.stamp t
 	@grep Verdict $(EQUIV_FINAL_DIR)/equiv.log
 	@touch $@
 
-.PHONY: synth equiv-synth equiv-final FORCE
+.PHONY: synth synth-base equiv-synth equiv-final FORCE
 synth: $(SYNTH_DIR)/egx.v
+synth-base: $(SYNTH_BASE_DIR)/egx.v
 equiv-synth: $(EQUIV_DIR)/synth.pass
 equiv-final: $(EQUIV_FINAL_DIR)/final.pass
 
