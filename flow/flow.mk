@@ -195,9 +195,9 @@ CHAIN_TABLE     = $(PYTHON) flow/chain_table.py --netlist $(FLOW_BUILD)/final.v 
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_DIR)/views.done
+handoff: $(FLOW_BUILD)/handoff.done
 
-$(HANDOFF_DIR)/views.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl \
+$(FLOW_BUILD)/handoff.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl \
          flow/lef_order.py flow/chain_table.py $(foreach mode,$(MODES),constraints/egx_$(mode).sdc) \
          $(wildcard constraints/*.tcl) flow/settings.mk
 	@mkdir -p $(HANDOFF_DIR)/sdc $(FLOW_BUILD)/logs
@@ -208,8 +208,9 @@ $(HANDOFF_DIR)/views.done: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/
 	$(CHAIN_TABLE) --csv $(HANDOFF_DIR)/egx_scan_chains.csv --txt $(HANDOFF_DIR)/egx_scan_chains.txt
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/egx.gds
 	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/egx.v
-	@# The kit has one set of extraction rules, so the corners share one SPEF
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/egx_$(corner).spef &&) true
+	@# The kit has one set of extraction rules, so one SPEF serves every corner
+	rm -f $(HANDOFF_DIR)/egx_*.spef
+	cp $(FLOW_BUILD)/final.spef $(HANDOFF_DIR)/egx.spef
 	@rm -f $(HANDOFF_DIR)/sdc/*.tcl
 	$(foreach mode,$(MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -exit -no_init -no_splash \
 	  -log $(FLOW_BUILD)/logs/handoff_sdc_$(mode).log flow/handoff_sdc.tcl &&) true
@@ -259,7 +260,7 @@ HANDOFF_CHECK_DIR ?= $(BUILD)/checks/handoff
 
 .PHONY: check-handoff-views
 
-check-handoff-views: $(HANDOFF_DIR)/views.done
+check-handoff-views: $(FLOW_BUILD)/handoff.done
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	$(PYTHON) checks/handoff/check_lef_order.py --lef $(HANDOFF_DIR)/egx.lef \
 	  --order $(FLOW_BUILD)/pin_order.txt --netlist $(HANDOFF_DIR)/egx.v \
@@ -277,7 +278,7 @@ SIGNOFF_REPORT   ?= $(BUILD)/signoff/egx/report.json
 
 .PHONY: check-handoff-sdc
 
-check-handoff-sdc: $(HANDOFF_DIR)/views.done
+check-handoff-sdc: $(FLOW_BUILD)/handoff.done
 	@mkdir -p $(HANDOFF_CHECK_DIR)/sdc
 	$(PYTHON) checks/handoff/check_handoff_sdc.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/sdc \
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff $(SIGNOFF_REPORT)) $(HANDOFF_SDC_ARGS)

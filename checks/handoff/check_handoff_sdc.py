@@ -9,7 +9,7 @@ r"""Usage: check_handoff_sdc.py --handoff HANDOFF_DIR [--sdc-dir DIR] [--work DI
 Times the SDC of each mode at each corner in a fresh session of OpenSTA's sta,
 which reads only the kit's Liberty of that corner (SLOW_LIB_FILES or
 FAST_LIB_FILES, which flow/settings.mk exports), the hand-off netlist egx.v,
-the corner's SPEF egx_CORNER.spef and the SDC. It is run through make, after
+the SPEF egx.spef, which serves every corner, and the SDC. It is run through make, after
 make handoff:
 
     make check-handoff-sdc
@@ -122,7 +122,7 @@ def run_session(args, mode, corner):
     log = os.path.join(args.work, f"{mode}.{corner}.log")
     env = dict(os.environ)
     env.update(CHECK_LIBS=" ".join(libs), CHECK_NETLIST=os.path.join(args.handoff, "egx.v"),
-               CHECK_SPEF=os.path.join(args.handoff, f"egx_{corner}.spef"),
+               CHECK_SPEF=os.path.join(args.handoff, "egx.spef"),
                CHECK_SDC=os.path.join(args.sdc_dir, f"egx_{mode}.sdc"), CHECK_LOG=log)
     command = [args.timer, "-threads", "1", "-no_init", "-no_splash", "-exit",
                os.path.join(HERE, "check_handoff_sdc.tcl")]
@@ -245,7 +245,7 @@ def main():
 
     # Inputs
     missing = [os.path.join(args.handoff, "egx.v")]
-    missing += [os.path.join(args.handoff, f"egx_{corner}.spef") for corner in args.corners]
+    missing += [os.path.join(args.handoff, "egx.spef")]
     missing += [os.path.join(args.sdc_dir, f"egx_{mode}.sdc") for mode in args.modes]
     missing = [path for path in missing if not os.path.isfile(path)]
     for corner in args.corners:
