@@ -32,7 +32,7 @@ early: $(FLOW_BUILD)/5_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(BUILD)/signoff/early
 
 OWN_CHECKS = check-floorplan check-routed check-clock check-scan check-capture check-cells \
-             check-xprop equiv-final check-handoff-views check-handoff-sdc
+             check-xprop equiv-final check-handoff-views check-handoff-sdc check-abort-mutants
 
 ci: function synth flow-place early flow-gds $(OWN_CHECKS)
 

@@ -12,7 +12,7 @@ SLVT_LIMIT     ?= 35
 CAPTURE_ARGS   ?=
 NETLIST_WRITER ?= openroad
 
-.PHONY: check-scan check-capture check-cells check-xprop
+.PHONY: check-scan check-capture check-cells check-xprop check-abort-mutants
 
 # -----------------------------------------------------------------------------
 # Netlist of a layout stage
@@ -41,3 +41,7 @@ check-cells: $(CHECK_NETLIST)
 # Four-state simulation of the RTL: no control output unknown after reset
 check-xprop:
 	@SIM="$(SIM)" checks/xprop/run.sh --work $(CHECK_BUILD)/xprop
+
+# Hand mutants of the abort logic against the abort runs of both benches
+check-abort-mutants:
+	@SIM="$(SIM)" python3 checks/mutants/abort_mutants.py --work $(CHECK_BUILD)/abort_mutants

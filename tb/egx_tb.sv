@@ -2400,6 +2400,9 @@ module egx_tb;
     wait_stream_beats(0, stop0);
     wait_stream_beats(1, stop1);
     wait_core_cycles(100);
+
+    // draining stays low while the transfer runs, although the packers are busy
+    expect_register(REG_STATUS, 32'h1, 32'h0000_000B, {what, ", busy before the abort"});
     csr_write_word(REG_COMMAND, 32'h2);
     abort_taken();
     draining = (stop0 % BEATS != 0 || stop1 % BEATS != 0) ? 1 : 0;
