@@ -90,8 +90,10 @@ for k, p in PACKERS.items():
     lines.append(f"# Packer {k}: cut of the segments not begun, in the cycle after")
     cell(n + "cut0", "NOR3x1", A=AFTER_N, B=qn[6], C=IN_RESET, Y=f"eco_{n}cut0")
     cell(n + "cut1", "NOR3x1", A=AFTER_N, B=qn[7], C=IN_RESET, Y=f"eco_{n}cut1")
-    cell(n + "owed6", "AND2x2", A=od[6], B=AFTER_N, Y=f"eco_{n}owed6")
-    cell(n + "owed7", "AND2x2", A=od[7], B=AFTER_N, Y=f"eco_{n}owed7")
+    cell(n + "cut0_n", "INVx1", A=f"eco_{n}cut0", Y=f"eco_{n}cut0_n")
+    cell(n + "cut1_n", "INVx1", A=f"eco_{n}cut1", Y=f"eco_{n}cut1_n")
+    cell(n + "owed6", "AND2x2", A=od[6], B=f"eco_{n}cut0_n", Y=f"eco_{n}owed6")
+    cell(n + "owed7", "AND2x2", A=od[7], B=f"eco_{n}cut1_n", Y=f"eco_{n}owed7")
     cell(n + "count0", "XOR2x1", A=p["count_d"][0], B=f"eco_{n}cut0", Y=f"eco_{n}count0")
     cell(n + "cut_both", "XOR2x1", A=f"eco_{n}cut1", B=f"eco_{n}cut0", Y=f"eco_{n}cut_both")
     cell(n + "count1_odd", "XOR2x1", A=p["count_d"][1], B=f"eco_{n}cut1", Y=f"eco_{n}count1_odd")
