@@ -34,16 +34,18 @@ File                                 Contents
 ``egx_fast.lib``                     timing model at FF (0.77 V, 0 C)
 ``egx.v``                            routed Verilog netlist with the scan chains
                                      stitched
-``egx_slow.spef``                    extracted parasitics of the routed layout, one
-``egx_typical.spef``                 copy for each corner
-``egx_fast.spef``
+``egx.spef``                         extracted parasitics of the routed layout, for
+                                     every corner
 ``sdc/egx_func.sdc``                 functional mode constraints
 ``sdc/egx_shift.sdc``                scan shift constraints
 ``sdc/egx_capture.sdc``              at-speed capture constraints
 ``egx_scan_chains.txt``, ``.csv``    scan chain table (section 7)
 ==================================== =================================================
 
-The kit has one set of extraction rules, so the three SPEF files are equal.
+The kit has one set of extraction rules, which give one set of parasitics for
+every corner, so one SPEF is handed over and each corner's timing reads it with
+that corner's Liberty. Release 1.0 shipped three equal copies under corner
+names.
 Each Liberty view is written in a session of its own, from constraints without
 a driving cell on the clock ports, so that no corner's delays leak into
 another's and no driver is counted into the arcs. The timing model leaves out
@@ -202,15 +204,16 @@ final netlist by ``flow/chain_table.py``. For each chain it gives the scan_in
 and scan_out port, the clock domain, the length, the number of inversions and
 the polarity, and the first and last flop. The kit's scan flop has only an
 inverted output, so a chain of odd length returns the complement of the bit
-shifted in. The table below sums it up for release 1.0.
+shifted in. The table below sums it up for release 1.1, whose new register
+cmd_abort_after lengthens chain 36 from 358 to 359 flops.
 
 ========= ====== ====== ============ ==========================
 Domain    Chains Flops  Length       Polarity
 ========= ====== ====== ============ ==========================
-core_clk  68     24,300 357 to 358   complement when odd
+core_clk  68     24,301 357 to 359   complement when odd
 link_clk  11     3,808  346 to 347   complement when odd
 reg_clk   1      128    128          same
-Total     80     28,236 128 to 358   46 complementing
+Total     80     28,237 128 to 359   47 complementing
 ========= ====== ====== ============ ==========================
 
 8. Estimates
@@ -226,3 +229,46 @@ The figures below rest on models or assumptions and are estimates.
   locked macro power, and on the switching activity of the testbench's
   sustained workload.
 * The macros' hold requirement is taken as about 50 ps at every corner.
+
+9. Changes from release 1.0
+===========================
+
+Release 1.1 fixes review finding R4-1 as a functional ECO on release 1.0's
+routed layout (``eco/README.rst``). The behaviour at the ports changes only
+after an abort, as the table below lists. The interface specification,
+section 4.3, gives the whole rule.
+
+========================= ============================================================
+Port or register          Change
+========================= ============================================================
+``fab_in{0,1}_ready``     Low in the abort cycle and the cycle after. After an abort
+                          the stream takes exactly the rest of the segment that it has
+                          begun, then stays low until a start issues new descriptors.
+                          Release 1.0 went on to read up to two segments that had not
+                          begun.
+``lnk_tx{0..3}_*``        After an abort, only the begun segments are sent, each as a
+                          whole DATA message. A header is now sent only once its
+                          segment's first beat has been taken, which delays the first
+                          header of a transfer by a few core cycles.
+``STATUS`` bit 3          New, draining: high while busy is low and a packer still holds
+                          a descriptor or expects a beat. Software waits for it to fall
+                          before it resets the fabric read sources, writes the tables or
+                          starts again. It read 0 in release 1.0.
+========================= ============================================================
+
+The views change as the table below lists.
+
+========================= ============================================================
+View                      Change
+========================= ============================================================
+``egx.gds``               52 cells of the patch and the cells of its repair added, the
+                          nets that they touch rerouted, every other cell and wire kept
+``egx.lef``               unchanged, byte for byte
+``egx_*.lib``             rewritten from the new layout
+``egx.v``                 the patched netlist, with the new scan flop
+                          ``u_csr.cmd_abort_after`` on chain 36
+``egx.spef``              one file for every corner, in place of three equal copies
+``sdc/*.sdc``             rewritten from the new layout, with the same constraints
+``egx_scan_chains.*``     chain 36 is 359 flops long and complements
+========================= ============================================================
+
