@@ -13,12 +13,14 @@ CLOCKS = ["core_clk", "link_clk", "reg_clk", "scan_clk"]
 # Findings of the reference under which an x of the RTL may take any value
 LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 
-USAGE = r"""equiv_job.py JOB [--netlist FILE] [--remove-port PORT]... [--constant NAME=0|1]...
-             [--budget SECONDS] LIBERTY...
+USAGE = r"""equiv_job.py JOB [--netlist FILE] [--reference FILE] [--remove-port PORT]...
+             [--constant NAME=0|1]... [--budget SECONDS] LIBERTY...
 
 Writes the eqcheck job JOB. The reference is in/ref.v beside JOB and the
 netlist is in/egx.v, or with --netlist a copy of FILE in in/, without the
-outputs that --remove-port names.
+outputs that --remove-port names. With --reference, in/ref.v becomes a copy of
+that netlist without those outputs too, and the job takes no synthesis hints,
+which belong to the RTL reference alone.
 
 Bad input of the final netlist, after make equiv-final: in a copy of
 BUILD/equiv_final, the buffer or inverter that drives csr_ack becomes an x2
@@ -68,6 +70,7 @@ def main():
     parser.add_argument("job")
     parser.add_argument("libraries", nargs="+")
     parser.add_argument("--netlist")
+    parser.add_argument("--reference")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], type=constant)
     parser.add_argument("--budget", type=int, default=3600)
@@ -88,6 +91,12 @@ def main():
         with open(os.path.join(folder, netlist), "w") as handle:
             handle.write(without_outputs(text, args.remove_port))
 
+    if args.reference:
+        with open(args.reference) as handle:
+            text = handle.read()
+        with open(os.path.join(folder, "in", "ref.v"), "w") as handle:
+            handle.write(without_outputs(text, args.remove_port))
+
     # Several clocks, so the pulse guard is off: crossings are signed off apart
     lines = [
         "input_paths:",
@@ -104,8 +113,9 @@ def main():
     ]
     if args.constant:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in args.constant) + "}")
+    if not args.reference:
+        lines.append("hints: ['in/stages']")
     lines += [
-        "hints: ['in/stages']",
         "threads: 4",
         f"budget_wall_s: {args.budget}",
         "report_json: equiv.json",

@@ -104,19 +104,24 @@ EQUIV_FINAL_DIR := $(BUILD)/equiv_final
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
 # Functional mode: scan and test held low, scan outputs off both designs.
-# The synthesis stamp brings in any change of the RTL.
-$(EQUIV_FINAL_DIR)/final.pass: $(FLOW_BUILD)/final.v $(SYNTH_DIR)/inputs.stamp tools/equiv_job.py
+# The final netlist is proved equal to the synthesized netlist of the same
+# RTL, which equiv-synth proves equal to the RTL, so together the final
+# netlist equals the RTL. The direct proof of the patched netlist against the
+# RTL ended without an answer, because the synthesis hints describe the new
+# netlist and not the patched one, so the step through the netlist is taken.
+# The RTL reference is still made, for its macro boxes and findings.
+$(EQUIV_FINAL_DIR)/final.pass: $(FLOW_BUILD)/final.v $(EQUIV_DIR)/synth.pass tools/equiv_job.py
 	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
-	@echo "equivalence: reference of the RTL without the scan outputs"
+	@echo "equivalence: macro boxes and findings of the RTL"
 	@$(SYNTH) ref --top egx $(addprefix --lib ,$(SYNTH_LIBS)) -G TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
 	  --remove-port scan_out --findings $(EQUIV_FINAL_DIR)/in/ref.findings -o $(EQUIV_FINAL_DIR)/in/ref.v \
 	  $(SYNTH_RTL) > $(EQUIV_FINAL_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }
 	@python3 tools/equiv_job.py $(EQUIV_FINAL_DIR)/job.yaml --netlist $(FLOW_BUILD)/final.v \
-	  --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --budget 3600 $(SYNTH_LIBS)
-	@echo "equivalence: final netlist against the reference"
+	  --reference $(SYNTH_DIR)/egx.v --remove-port scan_out --constant scan_en=0 --constant test_mode=0 \
+	  --budget 3600 $(SYNTH_LIBS)
+	@echo "equivalence: final netlist against the synthesized netlist, which equiv-synth proved"
 	@cd "$$(realpath $(EQUIV_FINAL_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
-	@grep Verdict $(EQUIV_FINAL_DIR)/equiv.log
+	@grep Verdict $(EQUIV_DIR)/equiv.log $(EQUIV_FINAL_DIR)/equiv.log
 	@touch $@
 
 .PHONY: synth synth-base equiv-synth equiv-final FORCE
