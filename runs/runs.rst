@@ -36,6 +36,10 @@ ci-ffc6d64     GDS          +22.08 ps  0           +83.93    +10.02    0      0 
 ir-a1          GDS          +12.60 ps  0           +72.71    +10.01    0      0         n.r.
 ir-a2          GDS          +16.79 ps  0           +65.15    +9.99     0      0         59,092 (63 %)
 ci-1548637     GDS          +16.79 ps  0           +65.15    +9.99     0      0         59,092 (63 %)
+feco-1         ECO          -39.69 ps  -0.05 ns    +65.38    +10.00    0      n.r.      n.r.
+feco-2         ECO          -59.27 ps  -0.11 ns    +64.86    +10.00    0      n.r.      n.r.
+feco-3         ECO          +12.73 ps  0           +65.38    +10.00    0      n.r.      n.r.
+signoff-7      ECO          +9.64 ps   0           +65.38    +9.99     0      n.r.      n.r.
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
@@ -74,6 +78,11 @@ ir-a2's final GDS, DEF, netlist and SPEF byte for byte, and CI run
 ci-1548637 (``.ci/run`` in a clean clone of commit 1548637, 35 minutes,
 every step passed) rebuilt the same GDS, DEF and netlist.
 
+Runs feco-1 to feco-3 are the functional ECO stage of release 1.1 on 9_eco in
+a working build, and signoff-7's row gives that stage in the release run's
+clean build; each row gives the stage's own figures after detailed route
+(``func_eco_1_1.rst``).
+
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
 first round of RTL timing fixes and the FIFO stacks facing their channels),
@@ -85,4 +94,5 @@ route-4), ``route_fifo_channels.rst`` (the FIFO read registers held in their
 channels) and ``signoff_channels.rst`` (the whole sign-off run on route-5b's
 layout) and ``route_ir_grid.rst`` (the supply grid for the static drop at SS,
 runs ir-ss0, ir-a1 and ir-a2) and ``release_1_0.rst`` (run signoff-6, the
-hand-off views and the DRC windows of release 1.0).
+hand-off views and the DRC windows of release 1.0), ``func_eco_1_1.rst`` (the
+functional ECO of release 1.1) and ``release_1_1.rst`` (run signoff-7).
