@@ -22,7 +22,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 # -----------------------------------------------------------------------------
 .PHONY: all ci function early signoff
 
-all: flow-gds handoff flow-picture flow-final-picture
+all: synth flow-gds handoff flow-picture flow-final-picture
 
 # Bench, mutants and coverage on the RTL alone
 function:
