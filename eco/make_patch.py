@@ -55,19 +55,25 @@ AFTER_N    = "eco_abort_after_n"
 lines = []
 
 
+# New nets take their own prefix, since a netlist reader may refuse a cell and
+# a net of one name
+def net_name(net):
+    return "econ_" + net[4:] if net.startswith("eco_") else net
+
+
 def cell(name, master, raw=False, suffix=R, **pins):
-    text = " ".join(f"{pin} {net}" for pin, net in pins.items())
+    text = " ".join(f"{pin} {net_name(net)}" for pin, net in pins.items())
     inst = name if raw else f"eco_{name}"
     lines.append(f"eco_cell {{{inst}}} {master}{suffix} {{{text}}}")
 
 
 def pin(inst, name, net):
-    lines.append(f"eco_pin {{{inst}}} {name} {net}")
+    lines.append(f"eco_pin {{{inst}}} {name} {net_name(net)}")
 
 
 lines.append("# Control nets that reach several units, left out when new cells are placed")
 for net in (ABORT_N, ABORT_NEXT, AFTER_N, IN_RESET, CORE_RUN, BUSY_N, "eco_p0_active", "eco_p1_active"):
-    lines.append(f"eco_remote {net}")
+    lines.append(f"eco_remote {net_name(net)}")
 
 lines.append("\n# Abort cycle registered once more, scanned after cmd_abort on its chain")
 cell("abort_after_d", "NOR2x1", A=ABORT_N, B=IN_RESET, Y="eco_abort_after_d")
