@@ -207,9 +207,13 @@ foreach pass {1 2} {
 # -----------------------------------------------------------------------------
 # Every cell and net of 1.0 is held, except the nets that the patch touched
 # and those over a limit above, so that repair can size and buffer only those.
+# Only the cells locked here are released afterwards, so the macros and tap
+# cells that 9_eco holds locked stay so.
+set held {}
 foreach inst $old_insts {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 set free_nets [lsort -unique [concat $touched $violators]]
@@ -237,10 +241,8 @@ foreach cell $::env(HOLD_CELLS) {
 detailed_placement
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
-foreach inst $old_insts {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 global_connect
