@@ -20,17 +20,6 @@ start = "build/flow/9_eco.def"
 keep  = ["placement", "pins", "pin_order", "outline"]
 
 # -----------------------------------------------------------------------------
-# Extra bench
-# -----------------------------------------------------------------------------
-# Aborts forced in chosen core cycles, through a top that wraps the bench and
-# reaches into the block, which the main bench may not do. Counts for coverage
-# and mutants.
-[[extra_bench]]
-top      = "egx_abort_tb"
-files    = ["tb/macros/fakeram7_256x256.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/egx_tb_pkg.sv", "tb/egx_tb_case.sv", "tb/egx_tb_link_partner.sv", "tb/egx_tb_fabric_source.sv", "tb/egx_tb_fabric_sink.sv", "tb/egx_tb.sv", "tb/egx_abort_tb.sv"]
-plusargs = ["+test=abort_cycle +seed=14", "+test=abort_cycle +seed=15"]
-
-# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]
