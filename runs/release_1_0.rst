@@ -6,7 +6,8 @@
 Release 1.0: run signoff-6 and views
 =====================================
 
-Release 1.0 is commit 0360a9e, tagged ``v1.0``. Run signoff-6 is ``make signoff
+Release 1.0 is commit 0360a9e. The repository keeps no tags, so releases are
+named by commit in the README's release table. Run signoff-6 is ``make signoff
 SIGNOFF_FLAGS="-j 6 --record"`` in a clean clone of that commit, with the flow's
 thread count pinned at eight (``NUM_CORES``). The clone rebuilt run ir-a2's
 layout: its final GDS, DEF, netlist and SPEF equal ir-a2's byte for byte, and

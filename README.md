@@ -10,19 +10,34 @@ complete so that expert compute overlaps the transfer. It is one flat ASAP7 bloc
 
 ![egx after routing](doc/egx_layout.png)
 
-The picture shows release 1.0 after routing (503 x 186 um core, drawn by
-`flow/picture.tcl` from the final DEF of run ir-a2, which the release build equals): the
-reorder banks and the split, credit and row map tables in the north row, the 32 link FIFO
-register files in stacks of two facing their FIFOs' channels, and the port band along the
-south edge, which abuts the switch.
+The picture shows the release 1.1 candidate after routing (503 x 186 um core, drawn by
+`flow/picture.tcl` from the final DEF of commit 40138e9's build, whose hand-off views
+equal run signoff-7's): the reorder banks and the split, credit and row map tables in the
+north row, the 32 link FIFO register files in stacks of two facing their FIFOs' channels,
+and the port band along the south edge, which abuts the switch.
 
-**Release 1.0: SIGNOFF PASS.** Release 1.0 is commit 0360a9e, tagged `v1.0`. `make
-signoff` in a clean checkout of it (run signoff-6, `-j 6 --record`) rebuilt the block to
-GDS and the hand-off views, passed every project check, and ended in SIGNOFF PASS with
-28 checks passed and 6 not applicable, in func, shift and capture at every corner, with
-the die area goal and the static drop at SS (`runs/release_1_0.rst`). Its layout equals
-run ir-a2's byte for byte. `signoff/pending` is empty. Later commits change only
-documents, run records and the DRC window script.
+## Releases
+
+Releases are named by commit; the repository keeps no tags. The table below lists them.
+
+| Release | Commit | Sign-off | Content |
+|---|---|---|---|
+| 1.0 | 0360a9e | run signoff-6: SIGNOFF PASS, 28 passed, 6 not applicable (`runs/release_1_0.rst`) | first full release |
+| 1.1 (candidate) | this branch, from commit 40138e9 on | run signoff-7, not a single whole run: every check that ended passed, the mutant check on its own after a configuration fix (`runs/release_1_1.rst`) | fix of review finding R4-1 as a functional ECO on release 1.0's routed layout (`runs/func_eco_1_1.rst`) |
+
+**Current release: 1.0.** It is commit 0360a9e: `make signoff` in a clean checkout of it
+(run signoff-6, `-j 6 --record`) rebuilt the block to GDS and the hand-off views, passed
+every project check, and ended in SIGNOFF PASS in func, shift and capture at every corner.
+It still builds from its commit. The figures of the table below are release 1.0's, from
+run signoff-6, except where a row names signoff-7.
+
+Release 1.1 is built by this branch and is not yet signed off as a whole. Its layout is
+release 1.0's, rebuilt byte for byte to the stage 9_eco, with 80 cells added and 137 nets
+rerouted by the functional ECO; no other cell moved, and the hand-off LEF is unchanged.
+Run signoff-7 passed lock, size, placement, structure, design, equiv, frozen, lvs, rtl,
+grid, coverage, bench, crossings, power, parasitics, electrical, slack, corners, macros,
+ir, gatesim and routing on it, and mutants on its own; DRC and the constraint audits had
+not ended. A whole run on a clean checkout is still to be made.
 
 ## Targets and results
 
@@ -58,6 +73,8 @@ figures.
 | Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent mutants (plan, section 12) | signoff-6 |
 | Coverage | 90 % of lines and branches | pass | signoff-6 |
 | Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-6 |
+| Release 1.1 timing, all modes | >= 0 | setup +23.4 ps at SS, hold +8.3 ps at FF, shift setup +106.8 ps; flow after the ECO core_clk +9.64 ps | signoff-7 |
+| Release 1.1 equivalence | final netlist equal to the RTL | equivalent, through the synthesized netlist; sign-off's equiv, rtl and frozen pass | `make equiv-final` and sign-off in signoff-7 |
 
 ## Status
 
@@ -76,7 +93,7 @@ tree on, a scripted ECO stage, and the hand-off views with their integration not
 The static drop at SS is within the block's share after the supply grid work of runs
 ir-a1 and ir-a2 (`runs/route_ir_grid.rst`).
 
-Open: nothing in `signoff/pending`. Review finding R4-1 (`doc/design_review.rst`),
+Open: nothing in `signoff/pending`. The whole sign-off of release 1.1 (above). Review finding R4-1 (`doc/design_review.rst`),
 an abort that left up to two queued segments in the packer, is fixed in release 1.1
 (RTL change after the freeze, see below).
 
@@ -87,9 +104,11 @@ Known deviations and weaknesses, kept and measured:
 - The IR analysis gives each macro its Liberty power plus the locked macro power, 8.84 mW
   for a 64x64 register file (7.84 mW from its typical-only view and 1.0 mW locked), so the
   drop figure rests on those views (plan, section 10.5).
-- The flow repairs slew with each mode's case analysis applied, so a net that case
-  analysis holds constant gets no slew repair. Run ir-a1 left one such test_mode net at
-  0.77 ns against 0.32 ns, which sign-off's electrical check found. Run ir-a2 has none.
+- The flow up to 9_eco repairs slew with each mode's case analysis applied, so a net that
+  case analysis holds constant gets no slew repair there. Run ir-a1 left one such
+  test_mode net at 0.77 ns against 0.32 ns. Since release 1.1 the functional ECO stage
+  checks and repairs slew and load on every net with the functional mode's case analysis
+  taken off; it found no net over a limit.
 - The hand-off SPEF is the flow's extraction. With it, the hand-off SDCs in a plain
   timer read 5 to 6 ps less setup slack at SS than the sign-off's own extraction gives
   (`make check-handoff-sdc` against run signoff-6, `runs/release_1_0.rst`).
@@ -106,8 +125,9 @@ Debian's `rumur` package.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off function checks on the RTL (bench, mutants, coverage), synthesis, the flow to GDS, the early sign-off on the placed DEF, the hand-off views, and the project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state reset, equivalence, and the hand-off LEF, chain table and SDCs (31 minutes in run ci-ffc6d64 before the hand-off checks joined) |
-| `make synth` | Synthesis into `build/synth/egx.v` |
-| `make flow-gds` | The flow from floorplan to the merged GDS in `build/flow/` |
+| `make synth` | Synthesis into `build/synth/egx.v`; `make synth-base` synthesizes the layout's base, release 1.0's RTL, into `build/synth_base/egx.v` |
+| `make flow-gds` | The flow from floorplan to the merged GDS in `build/flow/`: release 1.0's layout up to the stage 9_eco, then the functional ECO stage 10_func_eco (`make flow-func-eco`), fill and the GDS |
+| `make check-abort-mutants` | Eleven hand mutants of the abort logic against the abort runs of both benches |
 | `make handoff` | GDS, LEF in pin order, Liberty at SS, TT and FF, netlist, SPEF, a standalone SDC of each mode and the scan chain table in `build/handoff/` (`doc/integration.rst`, section 2) |
 | `make check-handoff-views check-handoff-sdc` | The hand-off LEF against the pin order, ports and die, the chain table traced again, and each hand-off SDC read in a fresh plain timer session at SS and FF |
 | `make ir-probe` | The sign-off's static drop analysis repeated on a sign-off run's layout and power (`IR_PROBE_RUN`), with the grid of the settings rebuilt on it when `IR_PROBE_REGRID=1`, and the current by layer around the worst pin |
@@ -129,7 +149,8 @@ committed; CI starts from an empty one.
 | `formal/` | Murphi models |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | Layout stages (Tcl) and floorplan, pin and scan scripts (Python) |
-| `checks/` | The project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state simulation, hand-off views |
+| `eco/` | Functional ECO of release 1.1: release 1.0's changed RTL files, the patch and its generator (`eco/README.rst`) |
+| `checks/` | The project's own checks: floorplan, routed layout, clock insertion and skew, scan shift, capture pulses, cell mix, four-state simulation, hand-off views, hand mutants of the abort logic |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, review table and integration notes |
