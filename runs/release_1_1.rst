@@ -74,6 +74,9 @@ written are given below (notes shortened).
    PASS  ir           2 of 2 items passed, 2136 s
    PASS  gatesim      24 of 24 items passed, 2298 s
    PASS  routing      5 of 5 items passed, 2845 s
+   PASS  drc          3 of 3 items passed, 3584 s
+           note: the deck ran on 204 of the die's 1020 windows; --seed draws others
+           note: 160133 markers lie in 15 rules that stock blocks break too, and are not judged
 
 Run on its own with the configuration of commit 12217c3:
 
@@ -83,8 +86,8 @@ Run on its own with the configuration of commit 12217c3:
            note: survivor 5 (all): rtl/egx_sram_256x128.sv:14: u_split.macro_ce_q[1] stuck at 1
            note: survivor 9 (all): rtl/egx_reorder.sv:371: 'rd_flit[0] == 1'(b)' stuck at 1
 
-The DRC, the constraint audits (sdc, constrained, exceptions, clocks), goals
-and record had not ended. In run signoff-6 the audits took until about 10,500 s.
+The constraint audits (sdc, constrained, exceptions, clocks), goals and record
+had not ended. In run signoff-6 the audits took until about 10,500 s.
 
 The own checks printed these lines:
 

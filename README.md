@@ -36,8 +36,8 @@ release 1.0's, rebuilt byte for byte to the stage 9_eco, with 80 cells added and
 rerouted by the functional ECO; no other cell moved, and the hand-off LEF is unchanged.
 Run signoff-7 passed lock, size, placement, structure, design, equiv, frozen, lvs, rtl,
 grid, coverage, bench, crossings, power, parasitics, electrical, slack, corners, macros,
-ir, gatesim and routing on it, and mutants on its own; DRC and the constraint audits had
-not ended. A whole run on a clean checkout is still to be made.
+ir, gatesim, routing and drc on it, and mutants on its own; the constraint audits had not
+ended. A whole run on a clean checkout is still to be made.
 
 ## Targets and results
 
