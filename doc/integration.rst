@@ -262,9 +262,8 @@ The views change as the table below lists.
 View                      Change
 ========================= ============================================================
 ``egx.gds``               80 cells added (53 of the patch and 27 of its repair), 137
-                          nets rerouted, every other cell and wire kept in place. The
-                          macros and tap cells, FIXED in release 1.0's DEF, are given
-                          as PLACED at the same places (``runs/func_eco_1_1.rst``)
+                          nets rerouted, every other cell and wire kept in place; the
+                          macros and tap cells stay FIXED (``runs/func_eco_1_1.rst``)
 ``egx.lef``               unchanged, byte for byte
 ``egx_*.lib``             rewritten from the new layout
 ``egx.v``                 the patched netlist, with the new scan flop
