@@ -11,8 +11,7 @@ complete so that expert compute overlaps the transfer. It is one flat ASAP7 bloc
 ![egx after routing](doc/egx_layout.png)
 
 The picture shows the release 1.1 candidate after routing (503 x 186 um core, drawn by
-`flow/picture.tcl` from the final DEF of commit 40138e9's build, whose hand-off views
-equal run signoff-7's): the reorder banks and the split, credit and row map tables in the
+`flow/picture.tcl` from the final DEF of run signoff-8's build of commit cb79e44): the reorder banks and the split, credit and row map tables in the
 north row, the 32 link FIFO register files in stacks of two facing their FIFOs' channels,
 and the port band along the south edge, which abuts the switch.
 
@@ -23,21 +22,23 @@ Releases are named by commit; the repository keeps no tags. The table below list
 | Release | Commit | Sign-off | Content |
 |---|---|---|---|
 | 1.0 | 0360a9e | run signoff-6: SIGNOFF PASS, 28 passed, 6 not applicable (`runs/release_1_0.rst`) | first full release |
-| 1.1 (candidate) | this branch, from commit 40138e9 on | run signoff-7, not a single whole run: every check that ended passed, the mutant check on its own after a configuration fix (`runs/release_1_1.rst`) | fix of review finding R4-1 as a functional ECO on release 1.0's routed layout (`runs/func_eco_1_1.rst`) |
+| 1.1 (candidate) | cb79e44 | runs signoff-7 and signoff-8, neither a whole run: every check that ended passed; signoff-8's constraint audit of capture had not ended (`runs/release_1_1.rst`) | fix of review finding R4-1 as a functional ECO on release 1.0's routed layout (`runs/func_eco_1_1.rst`) |
 
 **Current release: 1.0.** It is commit 0360a9e: `make signoff` in a clean checkout of it
 (run signoff-6, `-j 6 --record`) rebuilt the block to GDS and the hand-off views, passed
 every project check, and ended in SIGNOFF PASS in func, shift and capture at every corner.
 It still builds from its commit. The figures of the table below are release 1.0's, from
-run signoff-6, except where a row names signoff-7.
+run signoff-6, except where a row names signoff-8.
 
 Release 1.1 is built by this branch and is not yet signed off as a whole. Its layout is
-release 1.0's, rebuilt byte for byte to the stage 9_eco, with 80 cells added and 137 nets
-rerouted by the functional ECO; no other cell moved, and the hand-off LEF is unchanged.
-Run signoff-7 passed lock, size, placement, structure, design, equiv, frozen, lvs, rtl,
-grid, coverage, bench, crossings, power, parasitics, electrical, slack, corners, macros,
-ir, gatesim, routing and drc on it, and mutants on its own; the constraint audits had not
-ended. A whole run on a clean checkout is still to be made.
+release 1.0's, rebuilt to the stage 9_eco, with 80 cells added and 137 nets rerouted by the
+functional ECO; no other cell moved, and the hand-off LEF is unchanged. Run signoff-8,
+`make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of commit cb79e44, rebuilt
+the block and its views, passed every own check, and passed lock, size, placement,
+structure, design, equiv, frozen, lvs, rtl, grid, coverage, bench, crossings, power,
+parasitics, electrical, slack, corners, macros, ir, gatesim, routing, drc and mutants. The
+constraint audit of capture, which the sign-off starts only when the audit of func or
+shift has ended, had not ended when this was written, so the verdict is still to come.
 
 ## Targets and results
 
@@ -73,8 +74,8 @@ figures.
 | Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent mutants (plan, section 12) | signoff-6 |
 | Coverage | 90 % of lines and branches | pass | signoff-6 |
 | Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-6 |
-| Release 1.1 timing, all modes | >= 0 | setup +23.4 ps at SS, hold +8.3 ps at FF, shift setup +106.8 ps; flow after the ECO core_clk +9.64 ps | signoff-7 |
-| Release 1.1 equivalence | final netlist equal to the RTL | equivalent, through the synthesized netlist; sign-off's equiv, rtl and frozen pass | `make equiv-final` and sign-off in signoff-7 |
+| Release 1.1 timing, all modes | >= 0 | setup +23.4 ps at SS, hold +8.3 ps at FF, shift setup +106.8 ps; flow after the ECO core_clk +9.64 ps | signoff-8 |
+| Release 1.1 equivalence | final netlist equal to the RTL | equivalent, through the synthesized netlist; sign-off's equiv, rtl and frozen pass | `make equiv-final` and sign-off in signoff-8 |
 
 ## Status
 
@@ -133,7 +134,7 @@ Debian's `rumur` package.
 | `make ir-probe` | The sign-off's static drop analysis repeated on a sign-off run's layout and power (`IR_PROBE_RUN`), with the grid of the settings rebuilt on it when `IR_PROBE_REGRID=1`, and the current by layer around the worst pin |
 | `make flow-final-picture` | The layout picture of the routed design |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 176 minutes at `-j 6` beside other runs (run signoff-6; 155 in run signoff-5) and 190 at `-j 4` (run signoff-4), most of it in the constraint audits, and the whole make 205 minutes |
+| `make signoff` | Everything that `make all` builds, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS`, default `-j 6`); fails if either part misses. The sign-off part took 176 minutes at `-j 6` beside other runs (run signoff-6; 155 in run signoff-5) and 190 at `-j 4` (run signoff-4), most of it in the constraint audits, and the whole make 205 minutes. In run signoff-8, with DRC draws beside it, the sign-off part had not ended after 4 h 40 min, its capture audit still running |
 
 Each stage is redone only when the content of its inputs changes. `build/` is never
 committed; CI starts from an empty one.
