@@ -41,6 +41,7 @@ feco-2         ECO          -59.27 ps  -0.11 ns    +64.86    +10.00    0      n.
 feco-3         ECO          +12.73 ps  0           +65.38    +10.00    0      n.r.      n.r.
 signoff-7      ECO          +9.64 ps   0           +65.38    +9.99     0      n.r.      n.r.
 signoff-8      ECO          +9.64 ps   0           +65.38    +9.99     0      n.r.      n.r.
+signoff-9      ECO          +9.64 ps   0           +65.38    +9.99     0      n.r.      n.r.
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
@@ -80,10 +81,13 @@ ci-1548637 (``.ci/run`` in a clean clone of commit 1548637, 35 minutes,
 every step passed) rebuilt the same GDS, DEF and netlist.
 
 Runs feco-1 to feco-3 are the functional ECO stage of release 1.1 on 9_eco in
-a working build, and the rows of signoff-7 and signoff-8 give that stage in
-the builds of those sign-off runs (``release_1_1.rst``); each row gives the
-stage's own figures after detailed route (``func_eco_1_1.rst``). CI of commit cb79e44 (``.ci/run`` on a clean clone)
-passed in 2,985 s; its figures were not kept.
+a working build, and the rows of signoff-7, signoff-8 and signoff-9 give that
+stage in the builds of those sign-off runs (``release_1_1.rst``); each row
+gives the stage's own figures after detailed route (``func_eco_1_1.rst``).
+Run signoff-9, the whole sign-off of release 1.1 (commit 970969b), built a
+final GDS, DEF, netlist, SPEF and hand-off folder equal byte for byte to
+signoff-8's. CI (``.ci/run`` on a clean clone) passed on commit cb79e44 in
+2,985 s and on commit 970969b in 4,022 s; their figures were not kept.
 
 Records: ``synth_sizing.rst`` (tracker entry count), ``place_baseline.rst``
 (first placements and the failing path groups), ``place_rtl_timing.rst`` (the
@@ -97,5 +101,5 @@ channels) and ``signoff_channels.rst`` (the whole sign-off run on route-5b's
 layout) and ``route_ir_grid.rst`` (the supply grid for the static drop at SS,
 runs ir-ss0, ir-a1 and ir-a2) and ``release_1_0.rst`` (run signoff-6, the
 hand-off views and the DRC windows of release 1.0), ``func_eco_1_1.rst`` (the
-functional ECO of release 1.1) and ``release_1_1.rst`` (runs signoff-7 and
-signoff-8, and the DRC draws of release 1.1).
+functional ECO of release 1.1) and ``release_1_1.rst`` (runs signoff-7,
+signoff-8 and signoff-9, and the DRC draws of release 1.1).
