@@ -84,7 +84,9 @@ tied to 0 in the RTL, and the chains are added by the implementation flow.
 No port accepts a transfer while the logic behind it is in reset.
 ``fab_in*_ready`` and ``fab_out*_valid`` are low during a core reset, ``csr_ack``
 is low during a core or register reset, and ``lnk_tx*_valid`` and
-``lnk_rx*_credit`` are low during a link reset.
+``lnk_rx*_credit`` are low during a link reset. Each is low from the second
+rising edge of its clock after the reset pin falls (at power-up, by the end of
+the 8-cycle minimum reset) until the reset is released.
 
 3. Normal operation
 ===================
@@ -239,8 +241,8 @@ L5 (grant order)
    for it. Without this rule two devices can deadlock.
 L6 (skew)
    The two planes of a pair may be skewed by up to 130 link cycles (two
-   half-segments) with no loss of throughput. A larger skew may slow the
-   receive side but never hangs it.
+   half-segments) with no loss of throughput. A larger skew, up to the pair
+   timeout of section 6, may slow the receive side but never hangs it.
 L7 (early grants)
    A peer may grant transfer N+1 before this device has started it, and such
    grants are recorded. A peer is at most one transfer ahead. It grants
@@ -274,7 +276,9 @@ any other                Dropped, and ``DROPPED_GRANTS`` is incremented.
 
 Between a write of ``XFER`` and ``COMMAND.start`` every chunk counts as not yet
 allocated. After transfer N has finished, a grant of N can only be a late
-second copy (rule L2), and it has no effect.
+second copy (rule L2), and it has no effect. After an abort, a grant of the
+aborted transfer may be recorded or have no effect. Order is free, and the
+``clear_tables`` before the next start removes it.
 
 A credit table record is written as the table below shows, where N is
 ``XFER.xfer_id``.
@@ -346,7 +350,8 @@ in which the worst plane carries a flit, and both must be 100 %.
 The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
 stable and holds them until it sees ``csr_ack`` high. ``csr_ack`` is high for
 exactly one ``reg_clk`` cycle per request. On a read, ``csr_rdata`` is valid in
-that cycle, and it is 0 in every other cycle. The master must hold ``csr_req``
+that cycle. ``csr_rdata`` is 0 in every cycle other than the acknowledge
+cycle of a read. The master must hold ``csr_req``
 low for at least one cycle after the ack before its next request.
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes. The
@@ -392,7 +397,7 @@ Address Name               Access Fields
 
 Bits not listed read 0 and ignore writes. The counters are cleared only by a
 core reset. ``COMPLETE_LO``, ``COMPLETE_HI`` and ``COMPLETE_COUNT`` refer to the
-transfer in ``XFER.xfer_id``.
+last transfer started.
 
 4.3 Control and commands
 ------------------------
@@ -540,7 +545,9 @@ without touching the table and still advances the index. This holds for an odd
 split index, a credit index that is not a multiple of 4, and a split or credit
 index of 4,096 or more. Such an access reads 0 and ignores its write data. For
 the row map, bit 0 of the index is ignored, so an odd index accesses the pair
-that starts at the even index below it.
+that starts at the even index below it. A credit table write keeps the index,
+also at an index out of range. A split table or row map write while busy keeps
+the index and sets ``ERROR.busy_write``, also at an index out of range.
 
 Table reads are allowed at any time. A write to the split table or row map
 while busy is ignored, leaves the index unchanged and sets
@@ -561,9 +568,14 @@ A full load writes ``TABLE_INDEX`` with table 0 and index 0, then 2,048 words to
 then 4,096 words (8,192 token rows), 6,144 data writes in all.
 
 Each access crosses into the core domain and back by the four-phase handshake
-of section 4.1. The testbench's workload run measured 38 ns per access (7.6
-``reg_clk`` cycles) with a master that answers at once, so a full load takes
-about 6,144 x 38 ns = 233 us.
+of section 4.1. A master that keeps that protocol, with ``csr_req`` low for one
+cycle after the acknowledge and the next request at once after that, takes 7
+or 8 ``reg_clk`` cycles (35 or 40 ns) per access, as the phase of ``core_clk``
+falls. In run access-time-1, which timed the testbench's master in the workload
+run, 385 of the 541 back-to-back accesses took 35 ns and 156 took 40 ns, with
+the acknowledge 24.8 or 29.8 ns after the request. A full load, 6,144 data
+writes and its two index writes, therefore takes at most 6,146 x 40 ns =
+245.8 us.
 
 5. Requests that meet
 =====================
@@ -801,7 +813,9 @@ read streams restart at the first row of the next transfer.
 
 At power-up the receive FIFOs are empty and never joined, so flits that arrive
 after the link side has left reset are kept even while the core is still in
-reset, and they are delivered once the core side is up.
+reset, and they are delivered once the core side is up. A link reset released
+while the core side is down keeps the flits that arrive after the release, as
+at power-up.
 
 8.2 Link reset
 --------------

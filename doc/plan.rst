@@ -283,9 +283,9 @@ The halves of a pair are read together, so the leading plane of a skewed pair
 holds the halves that wait for their partners, and its eight slots absorb the
 skew. A skew of two half-segments (130 link cycles) is the rule L6 of the
 interface specification and is what the top-level testbench runs at full rate.
-A larger skew fills the slots and then the FIFO of the leading plane, which
-slows that plane, but the lagging plane keeps delivering its halves, so the
-pair never hangs.
+A larger skew, up to the pair timeout (interface specification, section 6),
+fills the slots and then the FIFO of the leading plane, which slows that plane,
+but the lagging plane keeps delivering its halves, so the pair never hangs.
 
 5. Memories
 ===========

@@ -103,3 +103,20 @@ runs ir-ss0, ir-a1 and ir-a2) and ``release_1_0.rst`` (run signoff-6, the
 hand-off views and the DRC windows of release 1.0), ``func_eco_1_1.rst`` (the
 functional ECO of release 1.1) and ``release_1_1.rst`` (runs signoff-7,
 signoff-8 and signoff-9, and the DRC draws of release 1.1).
+
+Run access-time-1 is a simulator run of the testbench's workload test (seed 1)
+with ``tb/egx_tb_access_time.sv`` as a second top, which times the register
+master's requests and the block's acknowledges. Its lines:
+
+.. code-block:: text
+
+   ACCESS request_spacing_ns 35.0 count 385
+   ACCESS request_spacing_ns 40.0 count 156
+   ACCESS request_spacing_ns 185.0 count 1
+   ACCESS request_spacing_ns 10875.0 count 2
+   ACCESS request_spacing_ns 10975.0 count 1
+   ACCESS ack_after_request_ns 24.8 count 390
+   ACCESS ack_after_request_ns 29.8 count 156
+
+The bench's ``table_access_ns`` figure (38 in the sign-off runs) is the mean
+over the table load, with the clear before it counted in.
