@@ -68,12 +68,6 @@ endef
 # The RTL as it stands
 $(eval $(call synth_rules,$(SYNTH_DIR),$(SYNTH_RTL)))
 
-# Release 1.0's RTL, the base that the layout is built from and the
-# functional ECO then patches
-SYNTH_BASE_DIR := $(BUILD)/synth_base
-SYNTH_BASE_RTL := $(foreach file,$(SYNTH_RTL),$(or $(wildcard eco/rtl_1_0/$(notdir $(file))),$(file)))
-$(eval $(call synth_rules,$(SYNTH_BASE_DIR),$(SYNTH_BASE_RTL)))
-
 # -----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
 # -----------------------------------------------------------------------------
@@ -104,12 +98,10 @@ EQUIV_FINAL_DIR := $(BUILD)/equiv_final
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
 # Functional mode: scan and test held low, scan outputs off both designs.
-# The final netlist is proved equal to the synthesized netlist of the same
-# RTL, which equiv-synth proves equal to the RTL, so together the final
-# netlist equals the RTL. The direct proof of the patched netlist against the
-# RTL ended without an answer, because the synthesis hints describe the new
-# netlist and not the patched one, so the step through the netlist is taken.
-# The RTL reference is still made, for its macro boxes and findings.
+# The final netlist is proved equal to the synthesized netlist that the
+# layout is built from, which equiv-synth proves equal to the RTL, so together
+# the final netlist equals the RTL. The RTL reference is still made, for its
+# macro boxes and findings.
 $(EQUIV_FINAL_DIR)/final.pass: $(FLOW_BUILD)/final.v $(EQUIV_DIR)/synth.pass tools/equiv_job.py
 	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
 	@echo "equivalence: macro boxes and findings of the RTL"
@@ -124,9 +116,8 @@ $(EQUIV_FINAL_DIR)/final.pass: $(FLOW_BUILD)/final.v $(EQUIV_DIR)/synth.pass too
 	@grep Verdict $(EQUIV_DIR)/equiv.log $(EQUIV_FINAL_DIR)/equiv.log
 	@touch $@
 
-.PHONY: synth synth-base equiv-synth equiv-final FORCE
+.PHONY: synth equiv-synth equiv-final FORCE
 synth: $(SYNTH_DIR)/egx.v
-synth-base: $(SYNTH_BASE_DIR)/egx.v
 equiv-synth: $(EQUIV_DIR)/synth.pass
 equiv-final: $(EQUIV_FINAL_DIR)/final.pass
 
