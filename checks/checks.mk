@@ -7,7 +7,7 @@
 CHECK_STAGE    ?= final
 CHECK_BUILD    ?= $(BUILD)/checks
 CHECK_NETLIST  ?= $(CHECK_BUILD)/$(CHECK_STAGE).v
-CHECK_CHAINS   ?= $(FLOW_BUILD)/10_func_eco.chains.txt
+CHECK_CHAINS   ?= $(FLOW_BUILD)/scan_chains.txt
 SLVT_LIMIT     ?= 35
 CAPTURE_ARGS   ?=
 NETLIST_WRITER ?= openroad

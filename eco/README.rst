@@ -2,7 +2,10 @@
 Functional ECO of egx 1.1
 ==========================
 
-Release 1.1 changes release 1.0's routed layout in place. The flow builds the
+Release 1.1 changes release 1.0's routed layout in place. Later releases are
+laid out anew from the RTL, so this folder and ``flow/func_eco.tcl`` are
+outside the build and CI, and they run as described below at commit 970969b,
+release 1.1, whose make files still name them. There the flow builds the
 layout from the RTL in ``eco/rtl_1_0``, which holds release 1.0's versions of
 the three files that release 1.1 changed (``egx.sv``, ``egx_csr.sv`` and
 ``egx_packer.sv``, as of commit 0360a9e), with the other files from ``rtl/``.

@@ -5,7 +5,7 @@
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FLOW_BUILD)/10_func_eco.odb
+load_stage $::env(FLOW_BUILD)/9_eco.odb
 set_propagated_clock [all_clocks]
 read_test_modes
 set report $::env(FLOW_BUILD)/reports/final

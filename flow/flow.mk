@@ -10,7 +10,7 @@ VIEWER     ?= openroad
 IR_SOLVER  ?= openroad
 SCALE      ?= convert
 PYTHON     ?= python3
-NETLIST    ?= $(BUILD)/synth_base/egx.v
+NETLIST    ?= $(BUILD)/synth/egx.v
 SDC_FILE   ?= constraints/egx_func.sdc
 FLOW_BUILD ?= $(BUILD)/flow
 export FLOW_BUILD NETLIST SDC_FILE
@@ -118,17 +118,14 @@ $(FLOW_BUILD)/7_global_route.odb: $(FLOW_BUILD)/7_global_route.stamp
 
 ROUTE_INPUTS  = $(LATE_COMMON) $(FLOW_BUILD)/7_global_route.odb flow/route.tcl
 ECO_INPUTS    = $(LATE_COMMON) $(FLOW_BUILD)/8_route.odb flow/eco.tcl
-FECO_INPUTS   = $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/scan_chains.txt flow/func_eco.tcl \
-                $(FUNC_ECO_PATCH)
-FINISH_INPUTS = $(LATE_COMMON) $(FLOW_BUILD)/10_func_eco.odb flow/finish.tcl
+FINISH_INPUTS = $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb flow/finish.tcl
 
 GDS_MERGE    ?= klayout
 
-.PHONY: flow-route flow-eco flow-func-eco flow-final flow-gds flow-final-picture
+.PHONY: flow-route flow-eco flow-final flow-gds flow-final-picture
 
 flow-route:         $(FLOW_BUILD)/8_route.odb
 flow-eco:           $(FLOW_BUILD)/9_eco.odb
-flow-func-eco:      $(FLOW_BUILD)/10_func_eco.odb
 flow-final:         $(FLOW_BUILD)/final.odb
 flow-gds:           $(FLOW_BUILD)/final.gds
 flow-final-picture: $(FLOW_BUILD)/final.png
@@ -145,15 +142,7 @@ $(FLOW_BUILD)/9_eco.stamp: $(FLOW_BUILD)/8_route.odb FORCE
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.stamp
 	$(call RUN_STAGE,9_eco,eco.tcl)
 
-# Release 1.0's layout ends at 9_eco. The functional ECO of release 1.1
-# patches it in place.
-$(FLOW_BUILD)/10_func_eco.stamp: $(FLOW_BUILD)/9_eco.odb FORCE
-	@$(STAMP) $@ $(FECO_INPUTS)
-
-$(FLOW_BUILD)/10_func_eco.odb: $(FLOW_BUILD)/10_func_eco.stamp
-	$(call RUN_STAGE,10_func_eco,func_eco.tcl)
-
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/10_func_eco.odb FORCE
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $(FINISH_INPUTS)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
@@ -191,7 +180,7 @@ MODES           = func shift capture
 HANDOFF_CLOCKS  = core_clk link_clk reg_clk scan_clk
 HANDOFF_CORNERS = slow typical fast
 CHAIN_TABLE     = $(PYTHON) flow/chain_table.py --netlist $(FLOW_BUILD)/final.v \
-                  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --chains $(FLOW_BUILD)/10_func_eco.chains.txt
+                  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --chains $(FLOW_BUILD)/scan_chains.txt
 
 .PHONY: handoff
 
@@ -286,10 +275,12 @@ check-handoff-sdc: $(FLOW_BUILD)/handoff.done
 # -----------------------------------------------------------------------------
 # Gate of the routed flow
 # -----------------------------------------------------------------------------
-ROUTED_ARGS ?=
+# Every stage that routes wires on the way to final.odb leaves a report
+ROUTED_ARGS    ?=
+ROUTER_REPORTS ?= $(foreach stage,8_route 9_eco,$(FLOW_BUILD)/reports/$(stage).drc.rpt)
 
 .PHONY: check-routed
 
 check-routed: $(FLOW_BUILD)/final.odb
 	$(PYTHON) checks/routed/check_routed.py --flow-build $(FLOW_BUILD) \
-	  --drc $(FLOW_BUILD)/reports/9_eco.drc.rpt $(ROUTED_ARGS)
+	  --drc $(ROUTER_REPORTS) $(ROUTED_ARGS)

@@ -168,6 +168,3 @@ export ECO_HOLD_MAX_CELLS = 3
 # reference register for the mean arrival differs from sign-off's there
 export ECO_SCAN_INPUTS       = scan_in*
 export ECO_SCAN_INPUT_MARGIN = 25
-
-# Functional ECO of release 1.1 on 9_eco (abort with queued packer segments)
-export FUNC_ECO_PATCH     = eco/func_eco_1_1.tcl

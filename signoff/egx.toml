@@ -13,12 +13,6 @@ synth = "build/synth/egx.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
-# Release 1.1 is a functional ECO on release 1.0's routed layout, which the
-# flow rebuilds from the 1.0 RTL up to the stage 9_eco
-[frozen]
-start = "build/flow/9_eco.def"
-keep  = ["placement", "pins", "pin_order", "outline"]
-
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------

@@ -2,15 +2,15 @@
 # -----------------------------------------------------------------------------
 # check_routed.py: gate of the routed flow
 # -----------------------------------------------------------------------------
-"""check_routed.py --flow-build DIR [--pending FILE] [--clocks CLOCK...]
+"""check_routed.py --flow-build DIR --drc REPORT... [--pending FILE] [--clocks CLOCK...]
 
-Judges the last stage of the routed flow in DIR (final.def, the router's
-report reports/8_route.drc.rpt and the endpoint reports
+Judges the routed flow in DIR (final.def, the router's report of each
+routing stage that leads to it, given with --drc, and the endpoint reports
 reports/final.CLOCK.CORNER.{setup,hold}.rpt) and fails on any of the keys
 below, unless the pending file lists the key.
 
     flow_unrouted         a signal net with two pins or more and no wire
-    flow_router_drc       a violation left by the router
+    flow_router_drc       a violation left by the router in any of the reports
     flow_macros           a macro not fixed, outside the core, off the grid,
                           in an orientation other than R0 or MY, or overlapping
     flow_supply           a supply pin not on a net of its kind
@@ -33,7 +33,7 @@ flow/settings.mk exports, so the gate is run through make:
 It fails on a router report that holds one violation, with a pending file
 PENDING that lists every other key that fails on the layout:
 
-    make check-routed ROUTED_ARGS="--drc checks/routed/one_violation.rpt --pending PENDING"
+    make check-routed ROUTER_REPORTS=checks/routed/one_violation.rpt ROUTED_ARGS="--pending PENDING"
 """
 import argparse
 import os
@@ -102,7 +102,7 @@ def main():
     parser.add_argument("--flow-build", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "link_clk", "reg_clk"])
-    parser.add_argument("--drc", help="router report, default reports/8_route.drc.rpt")
+    parser.add_argument("--drc", nargs="+", required=True, help="router report of each routing stage")
     parser.add_argument("--timer", default="openroad")
     args = parser.parse_args()
 
@@ -119,9 +119,11 @@ def main():
         failing["flow_supply"] = facts["supply"]
         failing["flow_macros"] = facts["macro"]
 
-        drc = args.drc or os.path.join(build, "reports", "8_route.drc.rpt")
-        violations = router_violations(drc)
-        failing["flow_router_drc"] = [f"{violations} violations in {drc}"] if violations else []
+        failing["flow_router_drc"] = []
+        for drc in args.drc:
+            violations = router_violations(drc)
+            if violations:
+                failing["flow_router_drc"].append(f"{violations} violations in {drc}")
 
         for clock in args.clocks:
             for check in ("setup", "hold"):
