@@ -30,8 +30,9 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload +seed=1", "+test=reset_core +seed=2", "+test=reset_link +seed=3",
-                 "+test=reset_reg +seed=4", "+test=hold_fabric +seed=5", "+test=grant_order +seed=6",
-                 "+test=pair_mismatch +seed=7", "+test=late_enable +seed=8", "+test=back_to_back +seed=9",
+                 "+test=reset_reg,csr_read_core_reset +seed=4", "+test=hold_fabric +seed=5",
+                 "+test=grant_order,early_grant_empty_run +seed=6", "+test=pair_mismatch +seed=7",
+                 "+test=late_enable +seed=8", "+test=back_to_back,chunk_over_slots +seed=9",
                  "+test=long_run +seed=10", "+test=random +seed=11", "+test=random +seed=12"]
   },
   "spec": "doc/plan.rst",

@@ -12,13 +12,17 @@ revised plan. Findings R3-1 to R3-5 are faults of the plan that were found
 while implementing it, by the protocol models, the testbench and a unit
 testbench of the reorder. Findings R4-1 and R4-2 were found by reading the
 RTL while every place where requests meet on one resource was written into
-the interface specification. Every fix is part of the specification. Each finding
+the interface specification. Findings R5-1 to R5-3 are faults of release 1.1
+that directed runs against the interface specification showed. Every fix is part of the specification. Each finding
 is listed below with its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 
 The testbench has twelve runs: workload, reset_core, reset_link, reset_reg,
 hold_fabric (with aborts while the streams are busy), grant_order,
-pair_mismatch, late_enable, back_to_back, long_run and random (two seeds). The
+pair_mismatch, late_enable, back_to_back, long_run and random (two seeds).
+Three of them run a second test after their own, from a reset of all three
+domains: reset_reg runs csr_read_core_reset, grant_order runs
+early_grant_empty_run, and back_to_back runs chunk_over_slots. The
 extra bench egx_abort_tb forces aborts in chosen core cycles. The model counterexamples are kept as test cases and
 replayed by grant_order (credit collision), late_enable (grant lead) and
 pair_mismatch (pair order). All twelve runs pass on the RTL. The capture
@@ -231,7 +235,9 @@ checks/scan).
        launched.
      - Serious
      - Rule L8 (one open grant per run). Stale records of other transfers are
-       overwritten, and only the other live transfer's grant is a collision.
+       overwritten. The other live transfer's grant is a collision before
+       transfer N has started, and a grant of N+1 for a run with rows is
+       flagged when its chunk is allocated (finding R5-1).
      - Message and pipeline models with the rule dropped (credit collision
        found) and with it (none), run grant_order (model case)
    * - R3-4
@@ -283,3 +289,41 @@ checks/scan).
        credit rule of section 3.4 forbids the cause. The link receiver's
        assertion catches it in simulation.
      - Assertion in the link receiver in every run
+   * - R5-1
+     - A peer that kept every rule granted run (c, p) of transfer N without
+       rows and then run (c, p) of N+1 early, while chunk c of N was not yet
+       allocated. The grant of N+1 was taken as a collision and dropped, the
+       allocation of c then cleared N's record, and chunk c of N+1 never
+       launched. In the other order, which rule L5 allows, credit_collision
+       was set for a partner that broke no rule.
+     - Serious
+     - Fixed in release 1.2. After the start of transfer N the credit unit
+       keeps the grant of N+1 in either order and sets no error. A grant of
+       N+1 for a run with rows, which breaks rule L8, is flagged by the
+       tracker when the chunk is allocated (interface specification,
+       section 3.7).
+     - Test early_grant_empty_run, both orders and an L8 break after the
+       start; failed on release 1.1's RTL
+   * - R5-2
+     - Each count and a chunk's total were clamped to 8,192, so a chunk whose
+       own rows exceed 8,192 expected exactly the rows that fit, got them
+       all, and was flagged complete although its last rows were never sent.
+     - Serious
+     - Fixed in release 1.2. Counts and totals saturate at 16,383, so such a
+       chunk expects more tags than can be sent and never completes. A count
+       of 8,192 still expects 8,192 rows.
+     - Test chunk_over_slots, counts of 8,192 and 8,193; failed on release
+       1.1's RTL
+   * - R5-3
+     - A core reset that came after the core side had raised its acknowledge
+       level cleared the reply word, but the level already in the register
+       side's synchronizer was still acknowledged, so a read returned 0, a
+       value that no state of the block gives.
+     - Serious
+     - Fixed in release 1.2. The reply word has no reset, and a core reset
+       holds a raised acknowledge level and the done state until the request
+       falls, so the access is acknowledged once with its own reply and the
+       reply never changes while the register side may take it (interface
+       specification, section 4.1).
+     - Test csr_read_core_reset, 78 reads of ID and STATUS with the reset
+       swept from 0 to 38 ns after the request; failed on release 1.1's RTL

@@ -82,11 +82,13 @@ output cannot keep both the output and ready purely in flops. ``scan_out`` is
 tied to 0 in the RTL, and the chains are added by the implementation flow.
 
 No port accepts a transfer while the logic behind it is in reset.
-``fab_in*_ready`` and ``fab_out*_valid`` are low during a core reset, ``csr_ack``
-is low during a core or register reset, and ``lnk_tx*_valid`` and
-``lnk_rx*_credit`` are low during a link reset. Each is low from the second
-rising edge of its clock after the reset pin falls (at power-up, by the end of
-the 8-cycle minimum reset) until the reset is released.
+``fab_in*_ready`` and ``fab_out*_valid`` are low during a core reset, and
+``lnk_tx*_valid`` and ``lnk_rx*_credit`` are low during a link reset. ``csr_ack``
+is low during a register reset, and during a core reset except for the
+acknowledge of an access that the core side had completed before it (section
+4.1). Each is low from the second rising edge of its clock after the reset pin
+falls (at power-up, by the end of the 8-cycle minimum reset) until the reset is
+released.
 
 3. Normal operation
 ===================
@@ -117,7 +119,9 @@ The peer returns every segment on the pair that carried it. The block joins the
 two halves, looks up the token row of the slot in the row map, and writes the
 segment to the write stream of that pair. Each plane sends a return tag to the
 tracker when the fabric has accepted beat 63 of the segment that holds its half.
-An entry expects (sum of counts) x R x 2 tags. A launched chunk whose tags have
+An entry expects S x R x 2 tags, where S is the sum of the chunk's counts,
+saturated at 16,383, so a chunk of more than 8,192 rows never completes. A
+launched chunk whose tags have
 all arrived is complete. Its bit in ``COMPLETE_LO`` or ``COMPLETE_HI`` is then
 set and ``COMPLETE_COUNT`` is incremented. A chunk without rows is complete as
 soon as it launches. Entries are freed in allocation order, the oldest once complete.
@@ -234,7 +238,8 @@ L3 (returns on the same pair)
 L4 (grant meaning)
    A GRANT (xfer N, chunk c, peer p) means that peer p can take every row of
    run (c, p) of transfer N. One GRANT is sent per run, and a repeated GRANT
-   has no further effect.
+   has no further effect. A peer may also grant a run without rows, and such
+   a grant has no effect.
 L5 (grant order)
    Every peer reserves room and grants in one common order (transfer, chunk,
    device) and never grants a later run before an earlier one that has rows
@@ -251,8 +256,8 @@ L7 (early grants)
 L8 (one open grant per run)
    A peer grants run (c, p) of transfer N+1 only after all data of run (c, p)
    of transfer N has reached it, or if that run had no rows. Without this rule
-   the two grants of one run can meet in the credit table, and one of them is
-   lost (section 3.7).
+   the grant of N+1 can meet the record of N's grant of the same run, and the
+   grant of N is then lost (section 3.7).
 L9 (device down)
    No peer grants to this device while the link partner reports its core side
    down, because messages that arrive then are dropped, grants included
@@ -281,7 +286,8 @@ aborted transfer may be recorded or have no effect. Order is free, and the
 ``clear_tables`` before the next start removes it.
 
 A credit table record is written as the table below shows, where N is
-``XFER.xfer_id``.
+``XFER.xfer_id``. Transfer N counts as started from a ``COMMAND.start`` with
+``XFER.xfer_id`` = N until the next write of ``XFER`` or core reset.
 
 =================================================== ============================
 Record before the write                             Result
@@ -289,14 +295,25 @@ Record before the write                             Result
 no grant                                            (granted 1, duplicate 0,
                                                     xfer)
 grant of the same xfer                              duplicate bit set
-grant of N or N+1, other than the grant's xfer      kept, and
-                                                    ``ERROR.credit_collision``
+grant of N or N+1, other than the grant's xfer,     kept, and
+before transfer N has started                       ``ERROR.credit_collision``
                                                     set
+grant of N, written by a grant of N+1 after         overwritten by the grant of
+transfer N has started                              N+1
+grant of N+1, written by a grant of N after         kept
+transfer N has started
 grant of any other xfer (stale)                     overwritten as if empty
 =================================================== ============================
 
-Only a record that holds the other live transfer's grant of the same run is a
-collision. Rule L8 keeps a partner from causing one.
+Rule L7 lets no peer grant N+1 before transfer N has started, so a meeting of
+the two live grants of one run is a collision until then. After the start,
+rules L5 and L8 let the two grants of one run meet only while the chunk is not
+yet allocated and only for a run without rows in transfer N. No entry waits for
+that grant of N, so the grant of N+1 is kept in either order and no error is
+set. A grant of N+1 that breaks rule L8 on a run with rows is found when the
+chunk is allocated in transfer N. A record of the chunk that holds a grant of
+N+1 for a peer with a nonzero count then sets ``ERROR.credit_collision``, and
+the chunk waits for a grant of N that the record no longer holds.
 
 When chunk c of transfer N is allocated, a record counts as a grant if it is
 granted and its xfer is N. In the same read the credit unit clears every record
@@ -357,7 +374,12 @@ low for at least one cycle after the ack before its next request.
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes. The
 registers are held in the core domain. Each access crosses into it by a
 four-phase level handshake through two-flop synchronizers, with address and
-data held in reg-side registers while the request level is high. ``csr_ack``
+data held in reg-side registers while the request level is high. An access
+that the core side has completed when ``rst_core_n`` falls is still
+acknowledged once, on the third rising edge of ``reg_clk`` after the fall at
+the latest (the fourth where the acknowledge level meets a ``reg_clk`` edge in
+its synchronizer), and it is not performed again. ``csr_rdata`` then carries
+the value read before the reset, or 0 for a write. Apart from this, ``csr_ack``
 stays low while the core domain is in reset, and a request made then completes
 after the core leaves reset.
 
@@ -594,7 +616,7 @@ address, entry or resource. Where the order is free, either order is correct.
    * - Grant of transfer N for chunk c in the cycle of ``COMMAND.start``
      - Recorded, and the allocation reads it after the credit unit's write queue holds no write for c.
    * - Grant of one live transfer (N or N+1) for run (c, p) while the record of (c, p) holds a grant of the other
-     - The record is kept, the new grant is not recorded, and ``ERROR.credit_collision`` is set. Rule L8 prevents it.
+     - Before transfer N has started, the record is kept, the new grant is not recorded, and ``ERROR.credit_collision`` is set. Rule L7 prevents it. After the start, the record ends holding the grant of N+1 in either order, and no error is set. Rules L5 and L8 allow this only for a run without rows in transfer N. For a run with rows, the allocation of chunk c sets ``ERROR.credit_collision`` (section 3.7).
    * - Grant of transfer N or N+1 meets a record of any other transfer
      - The record is overwritten.
    * - Grant behind a RETURN header that waits for a free reorder slot
@@ -642,7 +664,7 @@ address, entry or resource. Where the order is free, either order is correct.
    * - Counter or status change in the cycle in which it is read
      - The read returns the old or the new value. Order is free.
    * - Register access during a core reset
-     - Not acknowledged until the core leaves reset, then performed on the reset state. An access that the core side had performed but not yet acknowledged when the reset came can be performed a second time in this way, and it is acknowledged once. A ``TABLE_DATA`` access performed after the reset reaches split table entries 0 and 1, because ``TABLE_INDEX`` has been reset.
+     - An access that the core side had completed before ``rst_core_n`` fell is acknowledged once during the reset, with the value read before it (section 4.1), and is not performed again. Any other access is not acknowledged until the core leaves reset, then performed on the reset state and acknowledged once. A ``TABLE_DATA`` access that was waiting for its table when the reset came can be performed a second time in this way. A ``TABLE_DATA`` access performed after the reset reaches split table entries 0 and 1, because ``TABLE_INDEX`` has been reset.
    * - Register access during a register reset
      - Performed once or not at all, and never acknowledged.
    * - Access in the first cycle after a reset ends
@@ -722,9 +744,11 @@ Bit Flag              Set when
                       partner. It is discarded.
 4   slot_overflow     a row's slot number would exceed 8,191. The row is not
                       sent, so its chunk never completes.
-5   credit_collision  a grant meets a credit record that holds the other live
-                      transfer's grant (N or N+1) of the same run. The record
-                      is kept.
+5   credit_collision  before transfer N has started, a grant meets a credit
+                      record that holds the other live transfer's grant (N or
+                      N+1) of the same run, and the record is kept. Or the
+                      allocation of a chunk finds a grant of N+1 recorded for
+                      a run with rows in transfer N (section 3.7).
 6   busy_write        a split table, row map or ``XFER`` write arrives while
                       busy
 7   start_refused     start or clear_tables is refused
@@ -797,7 +821,9 @@ flight.
 --------------
 
 Every core register returns to its reset value, and the transfer in flight ends
-(busy 0). The split table and row map keep their contents, and the credit table
+(busy 0). The register port's access state and its reply are kept until the
+acknowledge of a completed access (section 4.1). The split table and row map
+keep their contents, and the credit table
 is cleared by hardware after the reset. Late grants and returns of the old
 transfer are then dropped by their transfer number, so the next transfer must
 take a new number (section 4.3).

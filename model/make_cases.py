@@ -99,6 +99,20 @@ def case_abort():
     return build(counts, 4, 9)
 
 
+def case_empty_run():
+    # Chunk k sends one row to peer k and chunk 60 one row to peer 3, so the
+    # runs (60, 17) and (61, 20) have no rows.
+    counts = {(chunk, chunk): 1 for chunk in range(60)}
+    counts[60, 3] = 1
+    return build(counts, 1, 10)
+
+
+def case_empty_run_next():
+    # The transfer after empty_run, with rows in the two runs that were empty
+    counts = {(1, 2): 1, (60, 17): 2, (61, 20): 1}
+    return build(counts, 1, 11)
+
+
 def case_random(seed, row_segments):
     rng = random.Random(seed)
     rows = max(8, 160 // row_segments)
@@ -107,16 +121,18 @@ def case_random(seed, row_segments):
 
 
 CASES = {
-    "workload":     case_workload,
-    "small":        case_small,
-    "medium":       case_medium,
-    "order":        case_order,
-    "sweep":        case_sweep,
-    "long_run":     case_long_run,
-    "backpressure": case_backpressure,
-    "abort":        case_abort,
-    "random_11":    lambda: case_random(11, 8),
-    "random_12":    lambda: case_random(12, 3),
+    "workload":       case_workload,
+    "small":          case_small,
+    "medium":         case_medium,
+    "order":          case_order,
+    "sweep":          case_sweep,
+    "long_run":       case_long_run,
+    "backpressure":   case_backpressure,
+    "abort":          case_abort,
+    "empty_run":      case_empty_run,
+    "empty_run_next": case_empty_run_next,
+    "random_11":      lambda: case_random(11, 8),
+    "random_12":      lambda: case_random(12, 3),
 }
 
 

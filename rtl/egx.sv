@@ -167,6 +167,7 @@ module egx #(
   logic [1:0]       err_pair_timeout;
   logic             err_slot_overflow;
   logic             err_credit_collision;
+  logic             err_early_grant;
   logic [3:0]       cnt_dropped_grants;
   logic [3:0]       cnt_dropped_returns;
   logic [1:0]       cnt_segments_sent;
@@ -444,7 +445,7 @@ module egx #(
     .err_pair_mismatch     (err_pair_mismatch),
     .err_pair_timeout      (err_pair_timeout),
     .err_slot_overflow     (err_slot_overflow),
-    .err_credit_collision  (err_credit_collision),
+    .err_credit_collision  (err_credit_collision | err_early_grant),
     .cnt_dropped_grants    (cnt_dropped_grants),
     .cnt_dropped_returns   (cnt_dropped_returns),
     .cnt_segments_sent     (cnt_segments_sent),
@@ -527,7 +528,8 @@ module egx #(
     .complete_chunk        (complete_chunk),
     .busy                  (busy),
     .done                  (done),
-    .entries_free          (entries_free)
+    .entries_free          (entries_free),
+    .err_early_grant       (err_early_grant)
   );
 
   egx_credit u_credit (

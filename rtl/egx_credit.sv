@@ -417,6 +417,7 @@ module egx_credit (
   logic [5:0]  record_xfer;
   logic        record_live;
   logic [5:0]  cfg_xfer_next_q;
+  logic        run_started;
   logic        collision;
 
   assign s3_word_data   = s3_entry_q[3] ? rdata_odd_q : rdata_even_q;
@@ -426,12 +427,18 @@ module egx_credit (
   assign record_granted = s3_word_data[8*s3_slot+7];
   assign record_xfer    = s3_word_data[8*s3_slot +: 6];
   assign record_live    = (record_xfer == cfg_xfer) || (record_xfer == cfg_xfer_next_q);
+  assign run_started    = run_valid_q & (run_xfer_q == cfg_xfer);
 
   always_ff @(posedge clk) begin
     cfg_xfer_next_q <= cfg_xfer + 6'd1;
   end
 
   // Records: [7] granted, [6] duplicate, [5:0] xfer
+  //
+  // No peer may grant N+1 before transfer N (cfg_xfer) has started, so a
+  // meeting of the two live grants of one run is a collision only until then.
+  // After the start they meet only for a run of N without rows, which no entry
+  // waits for, so the grant of N+1 is kept in either order.
   always_comb begin
     s3_write_data = s3_word_data;
     collision     = 1'b0;
@@ -447,10 +454,12 @@ module egx_credit (
           s3_write_data[8*i+6] = 1'b1;
         end
       end
-    end else if (record_granted && record_live) begin
+    end else if (record_granted && record_live && !run_started) begin
       collision = 1'b1;
+    end else if (record_granted && record_xfer == cfg_xfer_next_q) begin
+      // Grant of N+1 kept
     end else begin
-      // Empty, or a stale grant of a transfer that is neither live one
+      // Empty, stale, or N's record under a grant of N+1
       for (int i = 0; i < 8; i++) begin
         if (s3_slot == 3'(i)) begin
           s3_write_data[8*i +: 8] = {2'b10, s3_xfer};

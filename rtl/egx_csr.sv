@@ -221,11 +221,16 @@ module egx_csr (
   // reset. The access still completes but is not acknowledged, so a new
   // request raised meanwhile cannot take the old reply, and it is served from
   // IDLE with its own address and data.
+  //
+  // A core reset holds a raised acknowledge level, and the DONE state, until
+  // the request falls, because the register side may already have the level
+  // in its synchronizer. The access is then acknowledged once with its own
+  // reply and is not performed again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      state_q     <= ACCESS_IDLE;
+      state_q     <= (ack_level_q && req_seen) ? ACCESS_DONE : ACCESS_IDLE;
       dropped_q   <= 1'b0;
-      ack_level_q <= 1'b0;
+      ack_level_q <= ack_level_q & req_seen;
       tbl_valid   <= 1'b0;
     end else begin
       case (state_q)
@@ -301,10 +306,10 @@ module egx_csr (
     endcase
   end
 
+  // The reply word has no reset because it must stay valid while a core reset
+  // holds the acknowledge level.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      reply_q <= '0;
-    end else if (decode && !table_forward) begin
+    if (decode && !table_forward) begin
       reply_q <= access_write_q ? 32'd0 : read_value;
     end else if (state_q == ACCESS_TABLE && tbl_done) begin
       reply_q <= access_write_q ? 32'd0 : tbl_rdata;

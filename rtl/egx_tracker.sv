@@ -43,7 +43,8 @@ module egx_tracker #(
   output logic [5:0]      complete_chunk,
   output logic            busy,
   output logic            done,
-  output logic [6:0]      entries_free
+  output logic [6:0]      entries_free,
+  output logic            err_early_grant
 );
 
   localparam int ENTRIES    = TRACKER_ENTRIES;
@@ -261,17 +262,62 @@ module egx_tracker #(
     alloc_clear_q <= word_clear;
   end
 
+  // Early grants of runs with rows
+  //
+  // No peer may grant run (c, p) of the next transfer before the data of that
+  // run in this transfer has reached it (rule L8), so a record of the next
+  // transfer for a run with rows, found when the chunk is allocated, is a
+  // broken rule. It is flagged as a credit collision once both reads are done.
+  logic [5:0]          next_xfer_q;
+  logic [63:0]         rows_seen_q;
+  logic [63:0]         early_seen_q;
+  logic                early_found_q;
+
+  always_ff @(posedge clk) begin
+    next_xfer_q <= run_xfer_q + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_fire) begin
+      rows_seen_q  <= '0;
+      early_seen_q <= '0;
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (split_valid_q && split_index_q == 3'(w)) begin
+            rows_seen_q[8*w+i] <= split_word_q[16*i +: 16] != 16'd0;
+          end
+          if (credit_valid_q && credit_index_q == 3'(w)) begin
+            early_seen_q[8*w+i] <= credit_word_q[8*i+7] & (credit_word_q[8*i +: 6] == next_xfer_q);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_found_q   <= 1'b0;
+      err_early_grant <= 1'b0;
+    end else begin
+      early_found_q   <= finish_pipe_q[2] & ~restart & ((rows_seen_q & early_seen_q) != 64'd0);
+      err_early_grant <= early_found_q;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Outstanding tags: rows * segments * two halves
   // ---------------------------------------------------------------------------
-  // Counts are clamped at 8192 because no transfer holds more slots. Each word
-  // is summed as two registered halves of four counts, then as one registered
-  // word sum, which goes into an unclamped total. The total is clamped in a
-  // stage of its own. The
+  // Counts and the total saturate at 16383 rows, above the 8192 slots, so a
+  // chunk with more rows than slots waits for tags that are never sent. Each
+  // word is summed as two registered halves of four counts, then as one
+  // registered word sum, which goes into an unsaturated total (64 saturated
+  // counts fit its 20 bits). The total saturates in a stage of its own. The
   // product with the segments (1 to 8) is formed as two registered partial
-  // sums and their sum, so every stage holds one adder.
+  // sums and their sum, so every stage holds one adder. The high partial sum
+  // fits 17 bits only because segments bits 2 and 3 are never both set.
   function automatic logic [13:0] clamped(input logic [15:0] count);
-    return (count[15:13] != 3'd0) ? 14'd8192 : {1'b0, count[12:0]};
+    return (count[15:14] != 2'd0) ? 14'h3fff : count[13:0];
   endfunction
 
   logic [1:0][15:0]    quad_sum_q;
@@ -304,10 +350,10 @@ module egx_tracker #(
     end
   end
 
-  assign total_over = (total_q[19:14] != 6'd0) || (total_q[13] && (total_q[12:0] != 13'd0));
+  assign total_over = total_q[19:14] != 6'd0;
 
   always_ff @(posedge clk) begin
-    rows_q         <= total_over ? 14'd8192 : total_q[13:0];
+    rows_q         <= total_over ? 14'h3fff : total_q[13:0];
     segments_q     <= 4'(run_rseg_m1_q) + 4'd1;
     product_low_q  <= (segments_q[0] ? 16'(rows_q) : 16'd0) + (segments_q[1] ? {1'b0, rows_q, 1'b0} : 16'd0);
     product_high_q <= (segments_q[2] ? {1'b0, rows_q, 2'b0} : 17'd0) + (segments_q[3] ? {rows_q, 3'b0} : 17'd0);

@@ -115,7 +115,7 @@ reason = "capture trigger from the tester, synchronised in each clock controller
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr.hold_write_q", "u_csr.hold_addr_q", "u_csr.hold_wdata_q", "u_csr.reply_q"]
-reason = "register access words, held stable while the synchronised request or acknowledge level that loads them is high"
+reason = "register access words. The request words are held while the synchronised request level that loads them is high. The reply changes only while the acknowledge level is low on both sides, and the core side holds that level, also through a core reset, until the request falls"
 
 [[crossing]]
 scheme = "reset"

@@ -251,12 +251,14 @@ module egx_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, which a long run raises while it runs
   real watchdog_us = 200.0;
 
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
+    do begin
+      #(watchdog_us * 1000.0 - $realtime);
+    end while ($realtime + 1.0 < watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
     finish_bench();
   end
@@ -271,6 +273,11 @@ module egx_tb;
   int core_reset_reg_edges = 0;
   bit ack_previous         = 1'b0;
   bit reg_reset_at_edge    = 1'b0;
+  int acks_counted         = 0;
+
+  // csr_ack must be low from this register clock edge of a core reset on. An
+  // acknowledge already in the synchronizer can show on the edges before it.
+  int core_reset_ack_edge  = 3;
 
   always @(posedge link_clk) begin
     link_reset_edges = rst_link_n ? 0 : link_reset_edges + 1;
@@ -297,11 +304,12 @@ module egx_tb;
       if (csr_ack !== 1'b1 && csr_rdata !== '0 && reg_reset_edges == 0) begin
         fail($sformatf("csr_rdata %h outside an acknowledge", csr_rdata));
       end
-      if (csr_ack === 1'b1 && (reg_reset_edges >= 2 || core_reset_reg_edges >= 3)) begin
+      if (csr_ack === 1'b1 && (reg_reset_edges >= 2 || core_reset_reg_edges >= core_reset_ack_edge)) begin
         fail("csr_ack while the register or core domain is in reset");
       end
     end
     ack_previous = (csr_ack === 1'b1);
+    acks_counted += int'(ack_previous);
     reg_reset_at_edge = !rst_reg_n;
   end
 
@@ -1440,6 +1448,81 @@ module egx_tb;
     check_transfer_end(32'h0, 0, 0);
   endtask
 
+  // Reads of ID and STATUS with a core reset from 0 to 38 ns after csr_req
+  // rises, held 10 to 30 core cycles. Each read is acknowledged once, with ID
+  // or with STATUS as it was before the reset or in the reset state, where
+  // clearing and link_up are still settling.
+  logic core_reset_released;
+
+  task automatic run_csr_read_core_reset();
+    int reads;
+    int wrong;
+    reset_all();
+
+    // The acknowledge of a read in flight can still come on the first three
+    // register clock edges of the reset, so its value and count are judged.
+    core_reset_ack_edge = 5;
+    reads = 0;
+    wrong = 0;
+    for (int step = 0; step < 78; step++) begin
+      logic [11:0] address;
+      real         delay_ns;
+      int          hold_cycles;
+      int          acks;
+      logic [31:0] status_before;
+      logic [31:0] value;
+      bit          acked;
+      bit          allowed;
+      address     = step % 2 == 0 ? REG_ID : REG_STATUS;
+      delay_ns    = real'(step / 2);
+      hold_cycles = draw(10, 30);
+      wait_not_clearing();
+      wait_link_up();
+      csr_read_word(REG_STATUS, status_before);
+
+      core_reset_released = 1'b0;
+      fork
+        begin
+          wait (csr_req === 1'b1);
+          #(delay_ns);
+          rst_core_n = 1'b0;
+          repeat (hold_cycles) @(posedge core_clk);
+          #0.1 rst_core_n = 1'b1;
+          core_reset_released = 1'b1;
+        end
+      join_none
+      acks = acks_counted;
+      csr_access(1'b0, address, 32'h0, value, acked);
+      wait (core_reset_released);
+      repeat (12) @(posedge reg_clk);
+      acks = acks_counted - acks;
+
+      reads++;
+      if (address == REG_ID) begin
+        allowed = value == ID_VALUE;
+      end else begin
+        allowed = value == status_before || (value & 32'hFFFF_FF0B) == {17'd0, 7'(tracker_entries), 8'h00};
+      end
+      if (acks != 1) begin
+        fail($sformatf("read of %h with a core reset %0.1f ns into it acknowledged %0d times", address, delay_ns,
+                       acks));
+      end
+      if (acked && !allowed) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("read of %h with a core reset %0.1f ns into it for %0d cycles returned %h (STATUS %h before)",
+                         address, delay_ns, hold_cycles, value, status_before));
+        end
+      end
+    end
+    note($sformatf("%0d reads cut by a core reset, %0d returned a value of no state of the block", reads, wrong));
+    if (wrong > 4) begin
+      fail($sformatf("%0d of %0d reads cut by a core reset returned a value of no state of the block", wrong, reads));
+    end
+    core_reset_ack_edge = 3;
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the core resets");
+  endtask
+
   // DR-2: the fabric holds beat 63 of the last segments of chunk 7 for 10,000 cycles
   task automatic run_hold_fabric();
     transfer_case tc;
@@ -1609,6 +1692,95 @@ module egx_tb;
     expect_credit_range(50, 0, 31, 13, "burst of grants of the next transfer");
   endtask
 
+  // Runs (60, 17) and (61, 20) have no rows in transfer 26, so their peers may
+  // grant them in 26 and early in 27, in either order (interface
+  // specification, rules L4, L5, L7 and L8). Chunk 30 is granted last, which
+  // keeps chunks 60 and 61 unallocated at 24 entries while the grants arrive.
+  task automatic run_early_grant_empty_run();
+    transfer_case first;
+    transfer_case second;
+    logic [31:0]  status;
+    first  = load_case("empty_run");
+    second = load_case("empty_run_next");
+    reset_all();
+    enable_all();
+    load_tables(first);
+    configure(first, 26);
+    arm(first, 26);
+    start_transfer();
+    grant_chunks(first, 26, 0, 29);
+
+    // Grant of the empty run, then the early grant of the same run
+    u_partner.send_grant(0, 6'd26, 6'd60, 6'd17);
+    wait_link_cycles(100);
+    u_partner.send_grant(1, 6'd27, 6'd60, 6'd17);
+    wait_link_cycles(300);
+    expect_errors(32'h0, "early grant of run (60, 17) after its grant in the transfer without rows");
+    clear_errors();
+
+    // Early grant first. The partner's order check does not know that the
+    // run has no rows, so the second grant is sent past it.
+    u_partner.send_grant(1, 6'd27, 6'd61, 6'd20);
+    wait_link_cycles(100);
+    u_partner.send_grant(0, 6'd26, 6'd61, 6'd20, 1'b0);
+    wait_link_cycles(300);
+    expect_errors(32'h0, "grant of run (61, 20) without rows after its early grant");
+    clear_errors();
+
+    grant_chunks(first, 26, 30, 63);
+    wait_done(40.0);
+    check_transfer_end(32'h0, 0, 0);
+    expect_credit_record(60, 17, 27, "early grant that followed the grant of its empty run");
+    expect_credit_record(61, 20, 27, "early grant that came before the grant of its empty run");
+
+    // Peers 17 and 20 have granted already and do not grant again
+    replace_tables(first, second);
+    configure(second, 27);
+    arm(second, 27);
+    start_transfer();
+    grant_chunks(second, 27, 1, 1);
+    wait_done(20.0);
+    csr_read_word(REG_STATUS, status);
+    if (status[1]) begin
+      check_transfer_end(32'h0, 0, 0);
+    end else begin
+      // Aborted, so that the check below still runs
+      csr_write_word(REG_COMMAND, 32'h2);
+      expect_abort_status(-1, "abort of transfer 27");
+    end
+
+    // Run (60, 3) has a row, so its early grant before that row has reached
+    // peer 3 breaks rule L8. The collision may be flagged when the grant
+    // arrives or when chunk 60 is allocated. The transfer is then aborted.
+    load_tables(first);
+    configure(first, 28);
+    arm(first, 28);
+    start_transfer();
+    grant_chunks(first, 28, 0, 29);
+    u_partner.send_grant(0, 6'd28, 6'd60, 6'd3);
+    wait_link_cycles(100);
+    u_partner.send_grant(1, 6'd29, 6'd60, 6'd3, 1'b0);
+    wait_link_cycles(300);
+    grant_chunks(first, 28, 30, 63);
+    wait_collision(10.0);
+    csr_write_word(REG_COMMAND, 32'h2);
+    expect_abort_status(-1, "abort after a collision");
+    clear_errors();
+    wait_link_quiet(100, 20000);
+  endtask
+
+  task automatic wait_collision(real limit_us);
+    logic [31:0] value;
+    realtime     deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    do begin
+      csr_read_word(REG_ERROR, value);
+    end while (!value[ERR_CREDIT_COLLISION] && $realtime < deadline);
+    if (value != 32'h1 << ERR_CREDIT_COLLISION) begin
+      fail($sformatf("ERROR %h after an early grant against rule L8, expected credit_collision", value));
+    end
+  endtask
+
   // Injected faults: fabric framing, foreign transfers, pair mismatch and timeout,
   // a skipped transfer number, invalid message types
   task automatic run_pair_mismatch();
@@ -1722,9 +1894,11 @@ module egx_tb;
     if (segments_sent() != sent) begin
       fail("stale credit records launched a chunk");
     end
+    // The allocation finds the record of 55 on a run with rows and flags it again
     grant_all(small_case, 54);
     wait_done(40.0);
-    check_transfer_end(32'h0, 2, 2);
+    check_transfer_end(32'h1 << ERR_CREDIT_COLLISION, 2, 2);
+    clear_errors();
 
     // Headers of invalid types are dropped alone
     u_partner.push_message(3, make_header(4'd5, 6'd54, 6'd3, 6'd4, 13'd0, 3'd0, 1'b0), 1'b0, 0);
@@ -1990,6 +2164,87 @@ module egx_tb;
     plain_transfer(tc, 5, 60.0);
     check_transfer_end(32'h0, 0, 0);
     capture_after_traffic(tc, 6);
+  endtask
+
+  // One run, chunk 0 to peer 0, with every row written to token row 0 of the
+  // cleared row map. Rows from slot 8,192 on are never sent. Built here,
+  // because its records would not fit a case file.
+  function automatic transfer_case single_run_case(string name, int rows);
+    transfer_case built;
+    segment_t     segment;
+    built = new(name);
+    built.counts[0] = 16'(rows);
+    built.run_chunk.push_back(0);
+    built.run_peer.push_back(0);
+    built.need_mask[0][0]   = 1'b1;
+    built.chunk_segments[0] = rows;
+    for (int slot = 0; slot < rows && slot < 8192; slot++) begin
+      for (int half = 0; half < 2; half++) begin
+        built.tx[2 * (slot % 2) + half].push_back(make_header(TYPE_DATA, 6'd0, 6'd0, 6'd0, 13'(slot), 3'd0,
+                                                              1'(half)));
+      end
+      segment      = '0;
+      segment.slot = 13'(slot);
+      built.writeback[slot % 2].push_back(segment);
+      built.total_segments++;
+    end
+    return built;
+  endfunction
+
+  // Chunk 0 with exactly 8,192 rows fills every slot and completes. With
+  // 8,193 rows the same slots are sent, slot_overflow is set and the chunk
+  // expects one row more than it gets, so it never completes and holds its
+  // entry. The chunks behind it without rows complete as they launch.
+  task automatic run_chunk_over_slots();
+    transfer_case full;
+    transfer_case over;
+    logic [63:0]  complete;
+    logic [63:0]  launched;
+    logic [31:0]  low;
+    logic [31:0]  high;
+    realtime      deadline;
+    full = single_run_case("rows_8192", 8192);
+    over = single_run_case("rows_8193", 8193);
+    watchdog_us = $realtime / 1000.0 + 800.0;
+    reset_all();
+    enable_all();
+    load_tables(full);
+    plain_transfer(full, 1, 300.0);
+    check_transfer_end(32'h0, 0, 0);
+
+    load_tables(over);
+    plain_transfer_start(over, 2);
+    deadline = $realtime + 300000.0;
+    while (!scoreboards_empty() && $realtime < deadline) begin
+      wait_core_cycles(500);
+    end
+    if (!scoreboards_empty()) begin
+      fail("not every slot of the run of 8,193 rows was sent and written back");
+    end
+
+    // Well past the last return tag
+    wait_core_cycles(2000);
+    launched = '0;
+    for (int chunk = 1; chunk < tracker_entries; chunk++) begin
+      launched[chunk] = 1'b1;
+    end
+    check_completion();
+    csr_read_word(REG_COMPLETE_LO, low);
+    csr_read_word(REG_COMPLETE_HI, high);
+    complete = {high, low};
+    if (complete != launched) begin
+      fail($sformatf("COMPLETE %h after the overflowing run, expected %h (chunk 0 incomplete)", complete, launched));
+    end
+    expect_register(REG_COMPLETE_COUNT, tracker_entries - 1, 32'hFFFF_FFFF, "COMPLETE_COUNT after the overflowing run");
+    expect_register(REG_STATUS, 32'h0000_00F1, 32'hFFFF_FFFF, "STATUS with chunk 0 holding its entry");
+    expect_errors(32'h1 << ERR_SLOT_OVERFLOW, "run of 8,193 rows");
+    expect_register(REG_SEGMENTS_SENT, sent_before + 8192, 32'hFFFF_FFFF, "SEGMENTS_SENT after the overflowing run");
+    expect_register(REG_SEGMENTS_RET, returned_before + 8192, 32'hFFFF_FFFF,
+                    "SEGMENTS_RETURNED after the overflowing run");
+
+    csr_write_word(REG_COMMAND, 32'h2);
+    expect_register(REG_STATUS, {17'd0, 7'(tracker_entries), 4'hF, 4'h0}, 32'hFFFF_FFFF, "STATUS after the abort");
+    clear_errors();
   endtask
 
   // Random back-pressure, latencies, skew and grant timing
@@ -2461,9 +2716,32 @@ module egx_tb;
     check_transfer_end(32'h0, 0, 0);
   endtask
 
+  // Names of +test, separated by commas
+  function automatic void split_names(string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > first) begin
+          names.push_back(text.substr(first, index - 1));
+        end
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  // Tests named together run in turn in one simulation, each from its own
+  // reset of all three domains. A test after the first keeps the model
+  // settings that the one before it left, so only tests that leave them at
+  // their defaults go first.
   initial begin : main
-    void'($value$plusargs("test=%s", test_name));
+    string test_list;
+    string names [$];
+    test_list = test_name;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
+    split_names(test_list, names);
+    test_name = test_list;
     $timeformat(-9, 3, " ns", 12);
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     u_partner.random_state = random_state ^ 32'h1111_1111;
@@ -2473,25 +2751,40 @@ module egx_tb;
     u_sink1.random_state   = random_state ^ 32'h5555_5555;
     note($sformatf("seed %0d, core clock period %0.6f ns", seed, core_period_ns));
 
-    case (test_name)
-      "workload":      run_workload();
-      "reset_core":    run_reset_core();
-      "reset_link":    run_reset_link();
-      "reset_reg":     run_reset_reg();
-      "hold_fabric":   begin
-                         run_hold_fabric();
-                         run_abort_busy();
-                       end
-      "grant_order":   run_grant_order();
-      "pair_mismatch": run_pair_mismatch();
-      "late_enable":   run_late_enable();
-      "back_to_back":  run_back_to_back();
-      "long_run":      run_long_run();
-      "random":        run_random();
-      "abort_cycle":   run_abort_cycle();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[position]) begin
+      test_name = names[position];
+      if (position > 0) begin
+        u_partner.forget_grant_order();
+        u_partner.clear_grants();
+        note($sformatf("after %s, %0d errors so far", names[position - 1], total_errors()));
+      end
+      run_test();
+    end
     finish_bench();
   end
+
+  task automatic run_test();
+    case (test_name)
+      "workload":              run_workload();
+      "reset_core":            run_reset_core();
+      "reset_link":            run_reset_link();
+      "reset_reg":             run_reset_reg();
+      "hold_fabric":           begin
+                                 run_hold_fabric();
+                                 run_abort_busy();
+                               end
+      "grant_order":           run_grant_order();
+      "pair_mismatch":         run_pair_mismatch();
+      "late_enable":           run_late_enable();
+      "back_to_back":          run_back_to_back();
+      "long_run":              run_long_run();
+      "random":                run_random();
+      "abort_cycle":           run_abort_cycle();
+      "early_grant_empty_run": run_early_grant_empty_run();
+      "chunk_over_slots":      run_chunk_over_slots();
+      "csr_read_core_reset":   run_csr_read_core_reset();
+      default:                 fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
 
 endmodule
