@@ -13,8 +13,10 @@ include checks/checks.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/egx.toml
-# --record renews runs/signoff.csv; -j 6 fits the whole run in memory
-SIGNOFF_FLAGS  ?= -j 6
+# --record renews runs/signoff.csv. The sign-off gives each of its nine mode
+# and corner sessions a thread only from -j 9 on, and below that the third
+# mode's constraint audit waits for one of the first two to end.
+SIGNOFF_FLAGS  ?= -j 9
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # -----------------------------------------------------------------------------
