@@ -12,7 +12,7 @@ wide port sits on the south edge in the switch's pin order. The register port,
 the register and scan clocks, the resets and the test pins are on the north
 edge. The pin order, outline and budgets are derived in the plan, and the
 behaviour at every port is given in the interface specification. The figures
-below are those of release 1.0 (README).
+below are those of release 1.2 (README).
 
 2. Views
 ========
@@ -99,17 +99,18 @@ grid descends through M7, M6 and M5 straps to the M1 and M2 rails and the
 macros' M4 rails, with extra M7 straps over every register file.
 
 The static IR drop limit of 3 % per rail at SS (18.9 mV of 0.63 V) is shared
-between the block and the chip. The block keeps its own drop, from its M9 pins
-to the cell rails, within 2 % (12.6 mV). The chip grid must deliver each rail
-to the block's M9 pins within the other 1 % (6.3 mV). The block's figures are
-given below.
+between the block and the chip. The block's share is 2 % (12.6 mV), from its M9
+pins to the cell rails, and the chip grid's the other 1 % (6.3 mV) to the
+block's M9 pins. Release 1.2 keeps VDD within its share, but its VSS drop
+exceeds the share by 0.5 mV, so the chip grid must deliver VSS within 5.8 mV
+until the block's grid is reworked. The block's figures are given below.
 
-==================== ============= ============= ============
+==================== ============= ============= ==================
 Rail                 Drop at SS    Share         Worst place
-==================== ============= ============= ============
-VDD                  9.3 mV        1.47 %        port band
-VSS                  10.8 mV       1.71 %        port band
-==================== ============= ============= ============
+==================== ============= ============= ==================
+VDD                  12.1 mV       1.92 %        clock buffers
+VSS                  13.1 mV       2.07 %        clock buffers
+==================== ============= ============= ==================
 
 The block draws 482 mW at SS on the testbench's sustained workload. The
 sign-off analysis feeds each rail at all of the block's M9 pins as ideal
@@ -141,12 +142,12 @@ of section 6 hold between the two blocks.
 ========= ======= ================ ============
 Clock     Corner  Insertion delay  Skew
 ========= ======= ================ ============
-core_clk  SS      342.6 ps         23.7 ps
-core_clk  TT      264.9 ps         22.2 ps
-core_clk  FF      224.0 ps         22.1 ps
-link_clk  SS      271.5 ps         17.1 ps
-link_clk  TT      211.6 ps         15.6 ps
-link_clk  FF      179.7 ps         14.9 ps
+core_clk  SS      345.9 ps         27.7 ps
+core_clk  TT      267.7 ps         25.3 ps
+core_clk  FF      228.0 ps         26.0 ps
+link_clk  SS      272.1 ps         14.9 ps
+link_clk  TT      212.4 ps         14.6 ps
+link_clk  FF      181.9 ps         15.5 ps
 ========= ======= ================ ============
 
 The limits are 380 ps of insertion delay and 60 ps of skew. Each reset is
@@ -167,15 +168,15 @@ and never grants to a copy whose core side is down.
 The port budgets are given against the mean clock arrival at the block's
 registers of each clock. The hand-off SDC states each budget against the clock
 pin of the register whose arrival is nearest that mean at both SS and FF,
-listed below for release 1.0.
+listed below for release 1.2.
 
 ========= ============= ============== ============ ==========================================
 Ports     Input delay   Output delay   Clock        Reference register
 ========= ============= ============== ============ ==========================================
-fab_*     260 ps        270 ps         core_clk     ``u_tracker.group_empty_q[112]$_DFF_P_``
-lnk_*     250 ps        270 ps         link_clk     ``u_tx_fifo3.output_data_q[241]$_DFFE_PP_``
-csr_*     2.75 ns       2.75 ns        reg_clk      ``u_csr.wdata_pin_q[19]$_DFF_P_``
-scan_*    2.0 ns        2.0 ns         scan_clk     ``u_packer1.beat_q[0][16]$_DFFE_PP_``
+fab_*     260 ps        270 ps         core_clk     ``u_writeback0.skid_q[1][181]$_DFFE_PP_``
+lnk_*     250 ps        270 ps         link_clk     ``u_tx_fifo2.w_pointer_at_r_q[2]$_DFF_P_``
+csr_*     2.75 ns       2.75 ns        reg_clk      ``u_csr.wdata_pin_q[15]$_DFF_P_``
+scan_*    2.0 ns        2.0 ns         scan_clk     ``u_writeback0.skid_q[0][275]$_DFFE_PP_``
 ========= ============= ============== ============ ==========================================
 
 In shift, every fabric, link and register port is timed against scan_clk with
@@ -204,16 +205,15 @@ final netlist by ``flow/chain_table.py``. For each chain it gives the scan_in
 and scan_out port, the clock domain, the length, the number of inversions and
 the polarity, and the first and last flop. The kit's scan flop has only an
 inverted output, so a chain of odd length returns the complement of the bit
-shifted in. The table below sums it up for release 1.1, whose new register
-cmd_abort_after lengthens chain 36 from 358 to 359 flops.
+shifted in. The table below sums it up for release 1.2.
 
 ========= ====== ====== ============ ==========================
 Domain    Chains Flops  Length       Polarity
 ========= ====== ====== ============ ==========================
-core_clk  68     24,301 357 to 359   complement when odd
+core_clk  68     24,437 359 to 360   complement when odd
 link_clk  11     3,808  346 to 347   complement when odd
 reg_clk   1      128    128          same
-Total     80     28,237 128 to 359   47 complementing
+Total     80     28,373 128 to 360   45 complementing
 ========= ====== ====== ============ ==========================
 
 8. Estimates
@@ -230,8 +230,11 @@ The figures below rest on models or assumptions and are estimates.
   sustained workload.
 * The macros' hold requirement is taken as about 50 ps at every corner.
 
-9. Changes from release 1.0
+9. Changes between releases
 ===========================
+
+9.1 Release 1.1
+---------------
 
 Release 1.1 fixes review finding R4-1 as a functional ECO on release 1.0's
 routed layout (``eco/README.rst``). The behaviour at the ports changes only
@@ -273,3 +276,33 @@ View                      Change
 ``egx_scan_chains.*``     chain 36 is 359 flops long and complements
 ========================= ============================================================
 
+9.2 Release 1.2
+---------------
+
+Release 1.2 fixes review findings R5-1 to R5-3 and is laid out anew from its
+RTL with the same floorplan scripts, outline and pin order. The behaviour at
+the ports changes as the table below lists. The interface specification gives
+the whole rules in sections 3.7, 3.1 and 4.1.
+
+=========================== ============================================================
+Port or register            Change
+=========================== ============================================================
+``ERROR.credit_collision``  After the start of transfer N, a grant of N+1 that meets the
+                            record of N's grant of the same run, or the other way round,
+                            leaves the grant of N+1 recorded and sets no error. The flag
+                            is set instead when a chunk's allocation finds a grant of N+1
+                            recorded for a run with rows. Release 1.1 set the flag at
+                            the meeting and kept the older record.
+``COMPLETE_*``              A chunk of more than 8,192 rows never completes and keeps its
+                            tracker entry. Release 1.1 flagged it complete once the rows
+                            that fit had returned.
+``csr_ack``, ``csr_rdata``  An access that the core side had completed before a core reset
+                            is acknowledged during the reset with the value read before it.
+                            Release 1.1 could acknowledge it with 0.
+=========================== ============================================================
+
+Every view is rewritten from the new layout. The outline, the pin order and
+the pins' places are those of the floorplan scripts, which did not change, and
+``make check-handoff-views`` checks the LEF against them. The scan chains hold
+136 flops more (section 7), all of them in the tracker's check of early
+grants at allocation.

@@ -806,11 +806,16 @@ and its netlists pass the testbench and are proven equal to the RTL. From here
 on, an RTL change needs a reason from a sign-off report, a design review
 finding or a failing test, and its commit gives that reason.
 
-Release 1.1 is the one change since the freeze. Review finding R4-1 and its
+Release 1.1 is the first change since the freeze. Review finding R4-1 and its
 failing testbench runs (commit 05b07d4) gave the reason, and commit 85c5f42
 changes the packer, the register block and their wiring. The change went into
 release 1.0's routed layout as a functional ECO (``eco/README.rst``), so the
 floorplan, pins and every cell of release 1.0 stay where they were.
+
+Release 1.2 changes the credit unit, the tracker, the register block and their
+wiring for review findings R5-1 to R5-3, each with a testbench test that
+failed on release 1.1's RTL. It is laid out anew from its RTL with the
+floorplan, pin and flow scripts of release 1.1's base layout.
 
 The RTL is frozen with the deviations below, each measured and kept.
 

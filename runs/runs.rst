@@ -42,6 +42,10 @@ feco-3         ECO          +12.73 ps  0           +65.38    +10.00    0      n.
 signoff-7      ECO          +9.64 ps   0           +65.38    +9.99     0      n.r.      n.r.
 signoff-8      ECO          +9.64 ps   0           +65.38    +9.99     0      n.r.      n.r.
 signoff-9      ECO          +9.64 ps   0           +65.38    +9.99     0      n.r.      n.r.
+route-6        GDS          +3.68 ps   0           +88.66    +10.02    0      0         59,273 (63 %)
+route-7        GDS          +18.55 ps  0           +85.13    +3.01     0      0         59,208 (63 %)
+route-8        GDS          +2.69 ps   0           +86.07    +10.01    0      0         59,248 (63 %)
+signoff-10     GDS          +2.69 ps   0           +86.07    +10.01    0      0         59,248 (63 %)
 =============  ===========  =========  ==========  ========  ========  =====  ========  ====================
 
 Design area counts cells, taps and macros; the macros take 39,666 um2. For
@@ -101,8 +105,26 @@ channels) and ``signoff_channels.rst`` (the whole sign-off run on route-5b's
 layout) and ``route_ir_grid.rst`` (the supply grid for the static drop at SS,
 runs ir-ss0, ir-a1 and ir-a2) and ``release_1_0.rst`` (run signoff-6, the
 hand-off views and the DRC windows of release 1.0), ``func_eco_1_1.rst`` (the
-functional ECO of release 1.1) and ``release_1_1.rst`` (runs signoff-7,
-signoff-8 and signoff-9, and the DRC draws of release 1.1).
+functional ECO of release 1.1), ``release_1_1.rst`` (runs signoff-7,
+signoff-8 and signoff-9, and the DRC draws of release 1.1) and
+``release_1_2.rst`` (runs route-6 to route-8, signoff-10 and fn-11, the
+router gate and the DRC draws of release 1.2).
+
+Runs route-6 to route-8 lay the block out anew from the RTL, with the
+flow of release 1.1's base layout and the final stage after 9_eco. Route-6
+is release 1.1's RTL (a trial of the flow, not kept), route-7 the RTL with
+the mends of findings R5-1 to R5-3 before the tracker's check of early grants
+was added (its ECO stage left two hold endpoints below its 10 ps margin), and
+route-8 is release 1.2, the build of commit 2746ae0 that run signoff-10 signs
+off. The table gives the final stage's figures. Route-8's placement gave
+core_clk -5.7 ps, its global route +12.96 ps after repair, and its detailed
+route +2.75 ps before the ECO stage added 198 hold delay cells.
+
+Run signoff-10 is the whole sign-off of release 1.2 on route-8's build
+(``release_1_2.rst``), and run fn-11 the sign-off's function checks
+(``--only lock,design,bench,mutants,coverage``) on commit ee099a6, whose
+bench case was meant to catch mutants that signoff-10 left alive; it
+passed, and all three survived again.
 
 Run access-time-1 is a simulator run of the testbench's workload test (seed 1)
 with ``tb/egx_tb_access_time.sv`` as a second top, which times the register
