@@ -102,13 +102,14 @@ def case_abort():
 def case_empty_run():
     # Chunk k sends one row to peer k and chunk 60 one row to peer 3, so the
     # runs (60, 17) and (61, 20) have no rows. Chunk 60 also sends a row to
-    # every peer in the place of peer 17 within the other words of eight
-    # peers, so that a record taken into the wrong word meets a run with rows.
+    # every peer of the last word of eight peers and chunk 61 to every peer of
+    # the word before it, so that an early record of a run without rows in
+    # another word, taken with the wrong word's counts, meets a run with rows.
     counts = {(chunk, chunk): 1 for chunk in range(60)}
     counts[60, 3] = 1
-    for word in range(8):
-        if word != 17 // 8:
-            counts[60, 8 * word + 17 % 8] = 1
+    for peer in range(56, 64):
+        counts[60, peer] = 1
+        counts[61, peer - 8] = 1
     return build(counts, 1, 10)
 
 

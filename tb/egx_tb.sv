@@ -1696,6 +1696,9 @@ module egx_tb;
   // grant them in 26 and early in 27, in either order (interface
   // specification, rules L4, L5, L7 and L8). Chunk 30 is granted last, which
   // keeps chunks 60 and 61 unallocated at 24 entries while the grants arrive.
+  // The runs of chunks 60 and 61 without rows are also granted early in 27 by
+  // every peer whose runs with rows in 26 are granted, so that the records of
+  // each word of eight peers hold grants of 27 where another word has rows.
   task automatic run_early_grant_empty_run();
     transfer_case first;
     transfer_case second;
@@ -1709,6 +1712,7 @@ module egx_tb;
     arm(first, 26);
     start_transfer();
     grant_chunks(first, 26, 0, 29);
+    grant_chunks(first, 26, 31, 60);
 
     // Grant of the empty run, then the early grant of the same run
     u_partner.send_grant(0, 6'd26, 6'd60, 6'd17);
@@ -1717,6 +1721,18 @@ module egx_tb;
     wait_link_cycles(300);
     expect_errors(32'h0, "early grant of run (60, 17) after its grant in the transfer without rows");
     clear_errors();
+
+    // Early grants of the other runs without rows of chunks 60 and 61
+    for (int peer = 0; peer < 56; peer++) begin
+      if (peer != 17 && peer != 30 && !first.need_mask[60][peer]) begin
+        u_partner.send_grant(peer % 2, 6'd27, 6'd60, 6'(peer), 1'b0);
+      end
+    end
+    for (int peer = 56; peer < 64; peer++) begin
+      u_partner.send_grant(peer % 2, 6'd27, 6'd61, 6'(peer), 1'b0);
+    end
+    wait_link_cycles(600);
+    expect_errors(32'h0, "early grants of the runs of chunks 60 and 61 without rows");
 
     // Early grant first. The partner's order check does not know that the
     // run has no rows, so the second grant is sent past it.
@@ -1727,7 +1743,8 @@ module egx_tb;
     expect_errors(32'h0, "grant of run (61, 20) without rows after its early grant");
     clear_errors();
 
-    grant_chunks(first, 26, 30, 63);
+    grant_chunks(first, 26, 30, 30);
+    grant_chunks(first, 26, 61, 63);
     wait_done(40.0);
     check_transfer_end(32'h0, 0, 0);
     expect_credit_record(60, 17, 27, "early grant that followed the grant of its empty run");
