@@ -250,17 +250,32 @@ tracker's new check of early grants:
 Commit ee099a6 gave chunk 60 of the case empty_run a row at the peer in peer
 17's place of every other word of eight peers. With each change made by hand
 to all eight words of the loop, early_grant_empty_run failed in the
-simulator (a false credit_collision at the end of transfer 26, or none for
-the L8 break of transfer 28), and it passed on the RTL. Run fn-11, the
-sign-off's function checks on that commit (00:07 to 00:28), passed, but the
-same three mutants survived it. The sign-off's mutants change the logic of
-one word, and the sign-off's own bench with mutant 107 chosen passed the line
-``+test=grant_order,early_grant_empty_run +seed=6``. A record of the next
-transfer taken into the wrong word only matters where that word's chunk has
-rows at the same place, and the case has early records in one word only. The
-valid qualifiers matter only when another operation of the split or credit
-unit follows the allocation's last word within three cycles. The three stay
-open for a better test.
+simulator, and it passed on the RTL. Run fn-11, the sign-off's function
+checks on that commit (00:07 to 00:28), passed, but the same three mutants
+survived. The sign-off's mutated model showed why: mutant 107 inverts the
+word index in the enable of one bit only (bit 60, word 7 place 4), and the
+case had early records in one word. Commit ca976d5 gives chunk 60 a row at
+every peer of word 7 and chunk 61 at every peer of word 6, and every peer
+whose runs with rows in transfer 26 are granted grants its run of chunk 60
+(peers below 56) or 61 (56 to 63) without rows early in 27 before either
+chunk is allocated. A count taken from the wrong word then meets an early
+record at every place but those of peers 3 and 30. The test passed on the
+RTL and failed with the inversion of bit 60 made by hand. Run fn-13 on that
+commit (01:05 to 01:17) passed with 28 of 30 and 19 of 20 in control:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 491 s
+   PASS  coverage     3 of 3 items passed, 504 s
+   PASS  mutants      2 of 2 items passed, 732 s
+           note: survivor 6 (all): rtl/egx_sram_256x128.sv:14: u_split.macro_ce_q[1] stuck at 1 at pin ce_in of u_split.u_table_odd.u_macro
+           note: survivor 10 (all): rtl/egx_reorder.sv:371: 'rd_flit[0] == 1'(b)' stuck at 1, in the logic of u_reorder3.g_bank[0].read_hit
+           note: survivor 101 (control): rtl/egx_tracker.sv:287: u_tracker.split_valid_q stuck at 1 in 'split_valid_q && split_index_q == 3'(w)', in the logic of u_tracker.rows_seen_q
+
+Mutant 101 stays open. The valid qualifier matters only when another split
+unit operation with the same word index follows the allocation's read
+within three cycles, which no test arranges. A run between fn-11 and fn-13
+(fn-12) tried rows at peer 9w and was replaced.
 
 7. DRC draws
 ============
@@ -291,7 +306,8 @@ no window table was written for release 1.2.
 * Release 1.2's static drop on VSS (13.1 mV, 2.07 %) is within the 3 % limit
   but over the block's 2 % share. The grid was not reworked for the new
   placement.
-* Mutants 91, 101 and 107 survive (section 6).
+* Mutant 101 survives (section 6). The whole sign-off was not run again on
+  commit ca976d5, whose change is to the bench case alone.
 * The sign-off part was run again without the make, in the same clone, after
   the first start found no lock beside the clone (section 1). The own checks
   ran once, in that make.

@@ -121,10 +121,12 @@ core_clk -5.7 ps, its global route +12.96 ps after repair, and its detailed
 route +2.75 ps before the ECO stage added 198 hold delay cells.
 
 Run signoff-10 is the whole sign-off of release 1.2 on route-8's build
-(``release_1_2.rst``), and run fn-11 the sign-off's function checks
-(``--only lock,design,bench,mutants,coverage``) on commit ee099a6, whose
-bench case was meant to catch mutants that signoff-10 left alive; it
-passed, and all three survived again.
+(``release_1_2.rst``). Runs fn-11 and fn-13 are the sign-off's function
+checks (``--only lock,design,bench,mutants,coverage``) on commits ee099a6
+and ca976d5, whose bench cases widen the early-grant test against mutants
+that signoff-10 left alive; both passed, fn-11 with all three alive and
+fn-13 with mutant 101 alone. A run between them (fn-12) tried a case that
+was then replaced.
 
 Run access-time-1 is a simulator run of the testbench's workload test (seed 1)
 with ``tb/egx_tb_access_time.sv`` as a second top, which times the register

@@ -31,9 +31,10 @@ Releases are named by commit; the repository keeps no tags. The table below list
 of run route-8 (the same commit's `make all`) copied in, so that the make found every
 stage current. The project's own checks passed, and the sign-off part, started again with
 the specification's lock beside the clone, ended in SIGNOFF PASS in func, shift and
-capture at every corner. Commit ee099a6 then adds rows to one bench case of the early-grant test, which did not catch the three
-mutants that the run left alive (run fn-11, Open below); later commits change only the run
-records and documents. Release 1.2 is laid out anew from its RTL by the flow
+capture at every corner. Commits ee099a6 and ca976d5 then widen one bench case of the early-grant test, so that it
+catches two of the three mutants that the run left alive (runs fn-11 and fn-13, Open
+below); the RTL and layout are unchanged, and later commits change only the run records
+and documents. Release 1.2 is laid out anew from its RTL by the flow
 of release 1.1's base layout, with the same floorplan scripts, outline and pin order. The
 figures of the table below are release 1.2's, from runs signoff-10 and route-8, except
 where a row names another run. Releases 1.0 (commit 0360a9e, run signoff-6) and 1.1
@@ -70,7 +71,7 @@ signoff-6 that of release 1.0. Route runs give the flow's own extracted figures.
 | Scan chains | one domain each, at most 400 flops | 80 chains, 28,373 flops, 128 to 360 a chain, flushed in the final netlist | `make check-scan` in signoff-10 |
 | Four-state reset | no control output unknown, planes off and on | pass | `make check-xprop` in signoff-10 |
 | Equivalence | final netlist equal to the RTL | equivalent, through the synthesized netlist; sign-off's equiv and rtl pass | `make equiv-final` and sign-off in signoff-10 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 17 of 20 in control with 1 proved equivalent; survivors 6 and 10 are release 1.0's equivalent mutants (plan, section 12), and 91, 101 and 107 lie in the tracker's new check of early grants (Open, below) | signoff-10, fn-11 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 17 of 20 in control with 1 proved equivalent (signoff-10); with commit ca976d5's bench 28 of 30 and 19 of 20 (fn-13). Survivors 6 and 10 are release 1.0's equivalent mutants (plan, section 12), and 101 lies in the tracker's new check of early grants (Open, below) | signoff-10, fn-13 |
 | Coverage | 90 % of lines and branches | 99.2 % of lines, 98.0 % of branches | signoff-10 |
 | Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | signoff-10 |
 
@@ -101,13 +102,12 @@ the 3 % limit but 0.5 mV over the block's 2 % share of it (`doc/integration.rst`
 4), at a clock leaf buffer at (87.9, 31.9) um. The supply grid is release 1.1's, which
 kept the drop at 10.8 mV on release 1.0's placement, and it was not reworked for the new
 placement; until it is, the chip's share on VSS is 5.8 mV.
-Open: three control mutants of the tracker's new check of early grants survive the
-testbench (runs signoff-10 and fn-11): the word index of the split capture inverted for one
-word (107), and the valid qualifiers of the split (101) and credit (91) captures stuck at 1.
-The early-grant test has an early record in one word of eight peers only, and the
-qualifiers matter only when another operation of the split or credit unit follows the
-allocation's last word within three cycles, which no test arranges. They need a better
-test.
+Open: control mutant 101 of the tracker's new check of early grants survives the
+testbench (runs signoff-10 and fn-13): the valid qualifier of the split word capture stuck
+at 1. It matters only when another split unit operation with the same word index follows
+the allocation's read within three cycles, which no test arranges, so it needs a better
+test. Mutants 91 and 107, which signoff-10 also left alive, are caught since commit
+ca976d5 (run fn-13).
 
 Known deviations and weaknesses, kept and measured:
 
